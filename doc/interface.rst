@@ -1,0 +1,523 @@
+.. ======================================================================
+.. interface.rst
+.. Ports, registers and port behaviour of Archway-WLA
+.. ======================================================================
+
+==============================
+Archway-WLA Interface Datasheet
+==============================
+
+1. Overview
+===========
+
+Archway-WLA is the wave launch and resource allocator of one shader core.
+The top level ``wla_top`` accepts workgroup dispatches, looks up their kernel
+descriptors, queues them, allocates shared memory (LDS) and assigns each
+workgroup to one of four SIMDs. Each SIMD has one copy of the partition
+``wla_simd``, which allocates vector registers and a wave slot for every wave,
+drives the launch port and writes three ID registers of every wave into the
+SIMD register file.
+
+This document gives every port and register of both levels, fully enough to
+verify the design from. Every number that a test needs is stated here once.
+
+2. Clocks and Resets
+====================
+
+The design has two clock domains. The following table lists the clocks.
+
+=========== ========= ============ ===========================================
+Clock       Period    Level        Domain contents
+=========== ========= ============ ===========================================
+core_clk    1.111 ns  both         All logic except the register port
+csr_clk     4.0 ns    top only     Register-port handshake and CSR-side state
+=========== ========= ============ ===========================================
+
+``csr_clk`` is asynchronous to ``core_clk``. In scan shift mode both clocks run
+at 10 ns.
+
+Both resets are active low and may be asserted asynchronously. Each is
+synchronized to its own clock before use, and the logic behind it leaves reset
+two ``*_clk`` rising edges after the reset input is released.
+
+======================== ======================================================
+Event                    Effect
+======================== ======================================================
+``core_rst_n`` alone     Every core-domain register returns to its reset value.
+                         Queued and in-flight workgroups, resident waves,
+                         staged ID rows and the drop counters are lost. Both
+                         allocation bitmaps become empty and the register-file
+                         credit counters return to 8. The register-port side
+                         keeps its values. ``disp_ready`` stays low until the
+                         core has seen the static configuration bits again
+                         (section 5.3).
+``csr_rst_n`` alone      Every CSR-domain register with a reset returns to its
+                         reset value, so ``CTRL.DISP_EN`` becomes 0 and the
+                         core follows within three ``core_clk`` cycles. A
+                         register access that was in progress is abandoned.
+                         Queued and in-flight work is not affected.
+======================== ======================================================
+
+No port accepts a transfer while the logic behind it is in reset. While
+``core_rst_n`` is low, or its synchronized copy is still asserted,
+``disp_ready``, ``simdK_lnc_valid``, ``simdK_vrf_valid`` and the partitions'
+handshakes are low, and ``simdK_ret_valid`` and ``simdK_vrf_credit`` are
+ignored. While the CSR domain is in reset, ``csr_ack`` is low.
+
+After a core reset the SIMD must treat every resident wave of that core as
+gone: it returns no retire and no credit for a wave launched before the reset,
+and it starts again with 8 credits of its own.
+
+3. Dispatch Port
+================
+
+3.1 Signals
+-----------
+
+The dispatch port is a valid/ready port on ``core_clk`` on the north edge of
+the top level.
+
+================ ===== ====== =================================================
+Port             Width Dir    Description
+================ ===== ====== =================================================
+disp_valid       1     in     A dispatch is offered
+disp_ready       1     out    The port accepts a dispatch in this cycle
+disp_data        128   in     Dispatch, fields in section 3.2
+================ ===== ====== =================================================
+
+A dispatch is accepted on a rising edge of ``core_clk`` at which both
+``disp_valid`` and ``disp_ready`` are high. ``disp_ready`` is a register output
+and does not depend on ``disp_valid``. The source must hold ``disp_data``
+stable while ``disp_valid`` is high and the dispatch has not been accepted.
+
+``disp_ready`` is high when the core is out of reset and has seen the static
+configuration bits again, ``CTRL.DISP_EN`` is 1, and the workgroup queue has
+room for one more dispatch after those already accepted. The queue holds 128
+workgroups, plus the workgroup at its head.
+
+3.2 Dispatch fields
+-------------------
+
+The dispatch fields are the following.
+
+========== ============ =======================================================
+Bits       Field        Description
+========== ============ =======================================================
+5:0        desc         Kernel descriptor index, 0 to 63
+15:6       (unused)     Ignored
+47:16      wg_id        Flat workgroup ID within the dispatch
+63:48      disp_num     Dispatch number, passed to the launch descriptor
+127:64     (unused)     Ignored
+========== ============ =======================================================
+
+Only ``desc``, ``wg_id`` and ``disp_num`` (54 bits) are kept. A queue entry
+holds exactly these fields.
+
+3.3 Order
+---------
+
+Workgroups are allocated strictly in the order in which they were accepted. A
+workgroup that waits at the head of the queue for LDS, a SIMD or a tag blocks
+the workgroups behind it. Waves of one workgroup are launched in wave order
+(wave index 0 first). Workgroups sent to different SIMDs may launch in any
+relative order.
+
+4. Kernel Descriptor
+====================
+
+4.1 Fields
+----------
+
+A kernel descriptor is 256 bits. Descriptors are written over the register port
+(section 5) into a 64-entry descriptor memory. The following table gives the
+fields, and bits not listed are stored and ignored.
+
+========== ========== =========================================================
+Bits       Field      Description
+========== ========== =========================================================
+47:0       code_addr  Kernel code address, passed to the launch descriptor
+59:48      flags      Launch flags, passed to the launch descriptor
+69:64      waves      Waves per workgroup (W), 0 to 63
+78:72      segments   Vector-register segments per wave (S), 0 to 127
+88:80      granules   LDS granules per workgroup (L), 0 to 511
+99:96      dim_x_log  log2 of the workgroup's X size (lx)
+103:100    dim_y_log  log2 of the workgroup's Y size (ly)
+========== ========== =========================================================
+
+The descriptor is read when the workgroup reaches the head of the queue.
+
+4.2 Dropped dispatches
+----------------------
+
+A workgroup whose descriptor can never run is dropped at the head of the queue.
+It takes no tag, no LDS and no SIMD, and the next workgroup is handled as if
+the dropped one had never been queued. Every dropped workgroup increments
+``DROP_COUNT`` and sets the ``DROP_CAUSE`` bits of every rule that it breaks.
+
+=== ================ ======================================
+Bit Cause            Rule
+=== ================ ======================================
+0   no_waves         W = 0
+1   too_many_waves   W > 32
+2   no_segments      S = 0
+3   too_many_segs    W x S > 64
+4   too_many_gran    L > 256
+=== ================ ======================================
+
+5. Register Port
+================
+
+5.1 Signals
+-----------
+
+The register port is a four-phase request/acknowledge port on ``csr_clk`` on
+the north edge of the top level.
+
+============ ===== ==== =======================================================
+Port         Width Dir  Description
+============ ===== ==== =======================================================
+csr_req      1     in   Access request, held until ``csr_ack`` is seen high
+csr_we       1     in   1 for a write, 0 for a read
+csr_addr     5     in   Word address
+csr_wdata    32    in   Write data
+csr_ack      1     out  Access complete, held until ``csr_req`` falls
+csr_rdata    32    out  Read data, valid while ``csr_ack`` is high
+============ ===== ==== =======================================================
+
+The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
+``csr_wdata`` stable, and holds all four until it has seen ``csr_ack`` high.
+It then lowers ``csr_req`` and must not raise it again until it has seen
+``csr_ack`` low. ``csr_ack`` and ``csr_rdata`` are register outputs. A
+register that lies in the CSR domain acknowledges within four ``csr_clk``
+cycles. A register in the core domain, and ``DESC_COMMIT``, acknowledge once
+the core has made the access (section 5.3).
+
+5.2 Register map
+----------------
+
+The register map is the following. An address not listed reads 0 and ignores
+writes. No read has a side effect.
+
+======= ============= ======= ====== ======== =================================
+Address Name          Access  Domain Reset    Description
+======= ============= ======= ====== ======== =================================
+0x00    ID            RO      csr    -        Constant 0x574C_4101
+0x01    CTRL          RW      csr    0        Bit 0 DISP_EN, enables dispatch
+                                              acceptance. Other bits read 0.
+0x02    DESC_INDEX    RW      csr    0        Bits 5:0, descriptor to write
+0x03    DESC_COMMIT   WO      core   -        A write stores DESC_DATA0 to 7
+                                              at DESC_INDEX. Reads 0.
+0x08+k  DESC_DATAk    RW      csr    none     Descriptor bits 32k+31:32k,
+                                              k = 0 to 7
+0x10    STATUS        RO      core   -        Bits 7:0 queued workgroups (0
+                                              to 128), bits 14:8 tags in use
+                                              (0 to 64)
+0x11    DROP_COUNT    RO/W    core   0        Bits 15:0 dropped workgroups,
+                                              saturating. Any write clears it.
+0x12    DROP_CAUSE    RO/W1C  core   0        Bits 4:0 sticky causes of
+                                              section 4.2. Writing 1 clears.
+======= ============= ======= ====== ======== =================================
+
+``DESC_DATAk`` has no reset, so it reads an unknown value until written.
+
+5.3 Crossing into the core
+--------------------------
+
+An access to a core-domain register, or a write to ``DESC_COMMIT``, is passed
+to the core by a four-phase level handshake through two-flop synchronizers. The
+address, write data and the staged descriptor are held stable by the CSR side
+throughout, and the read data is held stable by the core side until the CSR
+side has taken it. None of these data registers has a reset.
+
+``CTRL.DISP_EN`` crosses as a static bit through its own synchronizer. After
+``core_rst_n`` is released, ``disp_ready`` stays low for at least the three
+cycles that the core needs to see the current ``CTRL`` again.
+
+5.4 Accesses that meet a reset
+------------------------------
+
+The following outcomes apply when an access meets a reset of one domain.
+
+=============================== ==============================================
+Case                            Outcome
+=============================== ==============================================
+Core reset during a core read   The access completes with the data from before
+                                the reset, or is made again once the core has
+                                left reset and completes with the new value.
+Core reset during DESC_COMMIT   The descriptor is written in full, once or
+                                twice, with the staged data. It is never
+                                partly written.
+Core reset during a count       The write clears the register, either before
+clear                           or after the reset (which clears it too).
+CSR reset during any access     The access is abandoned and ``csr_ack`` stays
+                                low. A DESC_COMMIT in progress either writes
+                                the descriptor in full or not at all.
+=============================== ==============================================
+
+5.5 Descriptor write against dispatch read
+------------------------------------------
+
+The descriptor memory has one port. A descriptor write from ``DESC_COMMIT``
+takes the port first, and a descriptor read for the head workgroup in the same
+cycle waits one cycle. A workgroup uses the descriptor as it stands when the
+workgroup reaches the head of the queue. Software must not rewrite a descriptor
+that a queued workgroup uses, because which version such a workgroup gets
+depends on the queue's progress.
+
+6. Allocation Rules
+===================
+
+6.1 LDS
+-------
+
+The top level keeps a bitmap of 256 LDS granules. A workgroup with L > 0 takes
+the lowest base b at which granules b to b + L - 1 are all free in the bitmap
+that its search reads. A workgroup with L = 0 takes no LDS and reports base 0
+and size 0. A workgroup whose LDS does not fit waits at the head of the queue.
+
+The loop that searches and updates the bitmap takes three cycles, so at most
+one workgroup with LDS is allocated every three cycles. A granule range freed
+by a workgroup's last retire is cleared in the bitmap before any search that
+starts 24 cycles or more after the last wave's retire is seen at the
+partition's ``ret_`` port. A search already in progress may not see it.
+
+6.2 Tags
+--------
+
+Every workgroup that is not dropped takes a tag from 0 to 63, the lowest free
+one. The tag is free again when the workgroup's last wave has retired and its
+LDS has been released. At most 64 workgroups are in flight.
+
+6.3 SIMD selection
+------------------
+
+A SIMD is eligible for the head workgroup when it has no assignment
+outstanding, its published free wave slots are at least W and its published
+largest free register run is at least W x S. Among eligible SIMDs the top
+chooses by rotating priority, starting with the SIMD after the one chosen last
+(SIMD 0 after reset). An assignment stays outstanding until the partition
+admits it. A workgroup that no SIMD can take waits at the head of the queue.
+
+6.4 Vector registers and wave slots
+-----------------------------------
+
+Each SIMD has 64 register segments of eight registers (512 registers) and 32
+wave slots. A partition admits a workgroup when its free slots, less the waves
+already admitted and not yet allocated, are at least W, and its largest free
+run, less the segments owed to those waves, is at least W x S. Both figures are
+published to the top as ``avail_slots`` and ``avail_run``. Because the top
+checks the same figures, every assignment is admitted on arrival.
+
+Each wave of an admitted workgroup then takes, in wave order, the lowest free
+slot and the lowest base s at which segments s to s + S - 1 are free. The
+search-and-update loop takes two cycles, so at most one wave is allocated
+every two cycles. Retired waves release their slots and segments in any order,
+and released segments merge with free neighbours.
+
+A retire and an allocation can meet on the same segments or slot only after
+the retire, because a segment or slot is allocated only while it is free. A
+segment or slot released by a retire is free for every search that starts 8
+cycles or more after the retire is seen at ``ret_``, and it counts in the
+published figures 16 cycles or more after the retire. A search in progress may
+not see it.
+
+7. SIMD-Side Ports
+==================
+
+Each SIMD K (0 to 3) has one partition. At the top level its ports carry the
+prefix ``simdK_``, and at the partition the prefix is left out. All ports are
+on ``core_clk``.
+
+7.1 Signals
+-----------
+
+The SIMD-side ports of one partition are the following.
+
+============== ===== ==== ====================================================
+Port           Width Dir  Description
+============== ===== ==== ====================================================
+lnc_valid      1     out  A wave is launched, for one cycle
+lnc_data       160   out  Launch descriptor, section 7.2
+vrf_valid      1     out  One 512-bit register-file row is written
+vrf_last       1     out  The row is the last of its wave
+vrf_slot       5     out  Wave slot of the row
+vrf_addr       10    out  Bits 9:1 register number, bit 0 half
+vrf_data       512   out  Lanes of the row, lane l in bits 32l+31:32l
+vrf_credit     1     in   One register-file row credit returned
+ret_valid      1     in   A wave retires, for one cycle
+ret_slot       5     in   Wave slot of the retiring wave
+============== ===== ==== ====================================================
+
+The launch port has no ready, because the partition owns the SIMD's wave
+slots and registers.
+
+7.2 Launch descriptor
+---------------------
+
+The launch descriptor holds the following fields.
+
+========== ============ ======================================================
+Bits       Field        Description
+========== ============ ======================================================
+4:0        slot         Wave slot
+9:5        wave         Wave index within the workgroup
+15:10      waves        Waves in the workgroup (W)
+21:16      vgpr_base    First register segment of the wave
+28:22      vgpr_segs    Register segments of the wave (S)
+36:29      lds_base     First LDS granule of the workgroup
+45:37      lds_size     LDS granules of the workgroup (L)
+51:46      tag          Workgroup tag
+83:52      wg_id        Flat workgroup ID
+131:84     code_addr    Kernel code address
+147:132    disp_num     Dispatch number
+159:148    flags        Launch flags
+========== ============ ======================================================
+
+7.3 ID registers
+----------------
+
+Every wave's registers 0, 1 and 2 receive its thread ID, workgroup ID and
+dispatch ID, one 32-bit value for each of the 32 lanes. For lane l of wave w
+with f = 32w + l (10 bits), with lx and ly from the descriptor and every
+shift and mask taken on 10-bit values:
+
+====== ============= ==========================================================
+Reg    Name          Lane value
+====== ============= ==========================================================
+0      thread ID     {2'b00, z, y, x}, with x = f & (2^lx - 1),
+                     y = (f >> lx) & (2^ly - 1), z = f >> (lx + ly),
+                     each 10 bits, lx + ly taken as a 5-bit sum
+1      workgroup ID  wg_id
+2      dispatch ID   (wg_id x W x 32 + f) mod 2^32
+====== ============= ==========================================================
+
+7.4 Register-file write sequence
+--------------------------------
+
+A wave's ID registers are written as six rows of 16 lanes, in this order.
+
+=== ============ ======== ======== ====
+Row Register     Half     Lanes    Last
+=== ============ ======== ======== ====
+0   8 x base + 0 0        0 to 15  0
+1   8 x base + 0 1        16 to 31 0
+2   8 x base + 1 0        0 to 15  0
+3   8 x base + 1 1        16 to 31 0
+4   8 x base + 2 0        0 to 15  0
+5   8 x base + 2 1        16 to 31 1
+=== ============ ======== ======== ====
+
+Here base is the wave's ``vgpr_base``. In a row of half h, ``vrf_data`` bits
+32i+31:32i hold lane 16h + i. Waves are written in launch order, and the rows
+of one wave are never interleaved with another wave's.
+
+The partition holds 8 credits after reset. It sends a row only while it holds
+a credit, and every row it sends takes one. Each cycle with ``vrf_credit``
+high returns one. The SIMD may hold the credits back at any time, also in the
+middle of a wave.
+
+``lnc_valid`` of a wave comes before the first row of that wave. The SIMD must
+not start the wave before its row with ``vrf_last`` has arrived, and must not
+retire it before then.
+
+7.5 Retire
+----------
+
+``ret_valid`` with ``ret_slot`` retires the wave in that slot. It releases the
+wave's slot and segments and sends ``done_`` for the wave to the top. A retire
+for a slot that holds no resident wave has no effect. The SIMD may retire
+waves in any order and one per cycle.
+
+7.6 Throughput and latency
+--------------------------
+
+The ID generator computes G lane values a cycle. G is the parameter
+``ID_LANES``, 16 in this revision, so a wave's 96 lane values take 96 / G = 6
+cycles and a partition sustains one wave every 6 cycles while the SIMD returns
+credits at once. From a dispatch accepted on edge 0 to the first
+``lnc_valid`` of its workgroup is at most 14 cycles when nothing else is in
+the block.
+
+8. Partition Ports Toward the Top
+=================================
+
+These ports join each partition to the top's logic on the partition's north
+edge. They do not appear at the top level's boundary.
+
+============== ===== ==== ====================================================
+Port           Width Dir  Description
+============== ===== ==== ====================================================
+wg_valid       1     in   Workgroup assignment, for one cycle
+wg_data        152   in   Assigned workgroup, fields below
+wg_admit       1     out  The assignment has been admitted, for one cycle
+avail_slots    6     out  Free wave slots, net of admitted waves (0 to 32)
+avail_run      7     out  Largest free segment run, net of owed segments
+done_valid     1     out  A wave has retired, for one cycle
+done_tag       6     out  Workgroup tag of the retired wave
+============== ===== ==== ====================================================
+
+``wg_data`` holds these fields.
+
+========== ========== ===========================
+Bits       Field      Description
+========== ========== ===========================
+5:0        waves      W
+12:6       segs       S
+20:13      lds_base   LDS base
+29:21      lds_size   L
+35:30      tag        Workgroup tag
+67:36      wg_id      Flat workgroup ID
+115:68     code_addr  Kernel code address
+131:116    disp_num   Dispatch number
+143:132    flags      Launch flags
+147:144    dim_x_log  lx
+151:148    dim_y_log  ly
+========== ========== ===========================
+
+``wg_admit`` leaves the partition from the same register stage as the
+``avail_slots`` and ``avail_run`` values that already count the admitted
+workgroup. The top sends no new assignment to a partition between a
+``wg_valid`` and the matching ``wg_admit``.
+
+9. Scan Ports
+=============
+
+Both levels have a scan enable and scan chains on ``core_clk`` and, at the
+top, ``csr_clk``. In scan shift mode every clock runs at 10 ns.
+
+=========== ====== ====== ===================================================
+Port        Width  Dir    Description
+=========== ====== ====== ===================================================
+scan_en     1      in     Shift enable, also opens every clock gate
+scan_in     4, 19  in     Chain inputs (partition 4, top 19)
+scan_out    4, 19  out    Chain outputs
+=========== ====== ====== ===================================================
+
+At the top, chains 4K to 4K + 3 are the chains of partition K and pass straight
+through. Chains 16 and 17 are the top's core-clock chains and chain 18 its
+CSR-clock chain. In functional mode ``scan_en`` is 0.
+
+10. Pin Order
+=============
+
+Every SIMD-side port of the partition is on its south edge. From west to east
+the pins are in this order.
+
+===== ===================================================================
+Group Pins, west to east
+===== ===================================================================
+1     ret_valid, ret_slot[0] to [4]
+2     lnc_valid, lnc_data[0] to [159]
+3     vrf_valid, vrf_last, vrf_slot[0] to [4], vrf_addr[0] to [9],
+      vrf_credit
+4     vrf_data in register-file bank order: for bank k = 0 to 3, the lanes
+      i with i mod 4 = k in increasing order, and for each lane bits 0 to 31
+      (pin vrf_data[32i + b])
+===== ===================================================================
+
+The SIMD's register file has four banks, and lane i of a row lies in bank
+i mod 4, so the pins of one bank form one contiguous group. The top's
+``simdK_`` pins keep this order, partition by partition from west to east.
+
+The top-side ports of the partition (``wg_``, ``avail_``, ``done_``, clock,
+reset and scan) are on its north edge.
