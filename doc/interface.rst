@@ -3,9 +3,9 @@
 .. Ports, registers and port behaviour of Archway-WLA
 .. ======================================================================
 
-==============================
+===============================
 Archway-WLA Interface Datasheet
-==============================
+===============================
 
 1. Overview
 ===========
@@ -37,8 +37,11 @@ csr_clk     4.0 ns    top only     Register-port handshake and CSR-side state
 at 10 ns.
 
 Both resets are active low and may be asserted asynchronously. Each is
-synchronized to its own clock before use, and the logic behind it leaves reset
-two ``*_clk`` rising edges after the reset input is released.
+synchronized to its own clock before use. The top's logic leaves reset two
+rising edges of its clock after the reset input is released. The top passes
+the core reset to each partition through one register stage, and the
+partitions register it once more, so they leave reset four ``core_clk`` edges
+after ``core_rst_n`` is released.
 
 ======================== ======================================================
 Event                    Effect
@@ -434,7 +437,7 @@ waves in any order and one per cycle.
 The ID generator computes G lane values a cycle. G is the parameter
 ``ID_LANES``, 16 in this revision, so a wave's 96 lane values take 96 / G = 6
 cycles and a partition sustains one wave every 6 cycles while the SIMD returns
-credits at once. From a dispatch accepted on edge 0 to the first
+each credit in the cycle after the row that took it. From a dispatch accepted on edge 0 to the first
 ``lnc_valid`` of its workgroup is at most 14 cycles when nothing else is in
 the block.
 

@@ -1,0 +1,196 @@
+.. ======================================================================
+.. design_review.rst
+.. Review findings of the Archway-WLA plan
+.. ======================================================================
+
+=========================
+Archway-WLA Design Review
+=========================
+
+1. Findings
+===========
+
+The plan of Archway-WLA was reviewed against its requirements before design
+work. Each finding is a fault shown by a concrete case. Findings R1 to R10 are
+fixed in the plan and in the Archway-WLA Interface Datasheet. Findings R11 to
+R15 are open, and their fixes are proposed but not yet carried by the plan or
+the interface datasheet.
+
+The following table gives each finding with its failing case, its severity,
+the fix or the reason for none, and the bench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 47 8 25 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Empty SIMD. WG1 (W = 3, S = 2) is admitted and its waves take segments
+       0 to 5 one at a time. While its last wave is still owed, WG2 (W = 2,
+       S = 30) is admitted against a live run of 60. WG2's first wave takes
+       6 to 35, and its second finds 28 free segments and never launches.
+     - High
+     - Admission and the published ``avail_`` figures count slots and the
+       largest run net of admitted waves not yet allocated.
+     - ``+test=exhaust``
+   * - R2
+     - Idle core, W = 32, S = 2. WG1 goes to SIMD0, whose published figures
+       change only several cycles later. WG2 is chosen from the same figures,
+       also goes to SIMD0 and waits there for WG1's whole lifetime while
+       holding its LDS. With no ready on ``wg_``, a third assignment would
+       overwrite it and lose its tag.
+     - High
+     - One outstanding assignment per partition, cleared by ``wg_admit``,
+       which leaves the same register stage as the updated ``avail_``. Every
+       assignment is then admitted on arrival.
+     - ``+test=r2``
+   * - R3
+     - W = 1 with LDS at G = 16. The three-cycle LDS loop supplies one
+       workgroup every three cycles, and the four partitions need four waves
+       every six, so each partition gets one wave every 12 cycles.
+     - Medium
+     - None to the loop, whose length the requirements fix. Workgroups
+       without LDS bypass the search. Full rate is stated for two or more
+       waves a workgroup, and the single-wave case is recorded.
+     - ``+test=workload`` (single-wave figure)
+   * - R4
+     - G = 8, where the generator writes half a row a cycle. If the banks swap
+       as soon as the drain's bank is empty, the drain reads a row whose second
+       half is stale and sends it with a valid address.
+     - Medium
+     - Banks change hands only at a wave boundary, with at least one complete
+       wave in the bank.
+     - ``+test=credits`` plus the G = 8 build
+   * - R5
+     - ECO revision, S = 10, W = 6. W x S = 60 passes the base check and an
+       empty SIMD publishes a run of 64, but only one 10-segment run fits in
+       each 16-segment group, four in all. The workgroup is never admitted and
+       holds its SIMD, LDS and tag. S over 16 has no legal start at all.
+     - High
+     - The ECO revision drops workgroups that the rule makes impossible, with
+       an error count, and its admission and published figures keep the
+       guarantee of R1 under the rule. The ECO's design is reviewed before its
+       script.
+     - ECO bench case (with the bank-group ECO)
+   * - R6
+     - A flat netlist keeps no start-candidate nets. Copying the fan-in of the
+       changed register brings most of ``wla_vgpr_alloc``, about 3,000 cells,
+       against 150 allowed and under 1% moved.
+     - High
+     - ``wla_vgpr_alloc`` registers its start-position vector
+       (``start_legal_q``) and ``wla_select`` its eligibility vector
+       (``eligible_q``). Synthesis keeps the hierarchy and both registers by
+       name.
+     - ECO trial on the routed databases (with the ECOs). Names checked in the
+       synthesized netlist.
+   * - R7
+     - SIMD2 fenced by the launch-disable mask. ``core_rst_n`` pulses alone. A
+       core copy loaded only by a write handshake comes out of reset as 0000,
+       and a dispatch in the first cycle after reset can go to SIMD2, where it
+       never retires.
+     - High
+     - Bits that act one by one cross as static bits through their own
+       synchronizers, and ``disp_ready`` stays low until the core has seen
+       them again.
+     - ``+test=core_reset``
+   * - R8
+     - Read of an error counter holding 5. The core raises its acknowledge,
+       the register-port side sees it, and the core resets before the data is
+       taken. The access completes with 0 or with a mix of bits.
+     - Medium
+     - The handshake's data registers have no reset, no register has a read
+       side effect, and the outcomes are stated in Archway-WLA Interface
+       Datasheet, section 5.4.
+     - ``+test=csr_core_reset``
+   * - R9
+     - A descriptor with no waves and 256 granules passes a check of W x S and
+       granules, takes the whole LDS, and no wave ever retires to free it.
+     - Medium
+     - The descriptor check drops every case of Archway-WLA Interface
+       Datasheet, section 4.2 and counts it.
+     - ``+test=drops``
+   * - R10
+     - 128 dispatches of 128 bits need 16,384 bits, and the 128x64 SRAM holds
+       8,192. Two rows a workgroup would halve the queue and cost four port
+       cycles a workgroup.
+     - Medium
+     - A queue entry holds only the 54 bits that the launch needs.
+     - ``+test=queue_full``
+   * - R11
+     - The partition meets its SIMD-side budget of 0.50 ns from the mean clock
+       arrival at its own registers, but the top counts its 0.45 ns from the
+       mean arrival at the top's registers. If the top's tree treats a
+       partition clock pin like any other sink, the partition's registers are
+       late by the partition's insertion delay. With a 100 ps tree inside the
+       partition (an example figure), an output that just meets 0.50 ns misses
+       the top's budget by 100 ps, and an input with no external delay at FF
+       fails hold by 100 ps less the buffer delay.
+     - High
+     - Proposed. The top's clock tree reaches each partition clock pin
+       earlier than its own registers by the partition's insertion delay.
+     - Top-level port budgets in sign-off, and the flat timing script across
+       the hierarchy
+   * - R12
+     - Read of ``DROP_COUNT`` holding 5, then a one-cycle core reset right
+       after the core raises its acknowledge. The reset clears the core's
+       request synchronizer and acknowledge, so about six core cycles later
+       the core sees the request still high and reads again, writing 0 into
+       the read-data register. The CSR side sees the first acknowledge 4 to
+       12 ns after it rose and takes the read data in that window, so it can
+       capture a mix of 5 and 0 (1 or 4).
+     - Medium
+     - Proposed. A core reset leaves the core side of the handshake alone.
+       Its request synchronizer and acknowledge take the register-port reset,
+       synchronized to ``core_clk``. An acknowledged access is then never
+       made again, and one not yet made waits until the core leaves reset.
+     - ``+test=csr_core_reset``, with a one-cycle core reset just after the
+       acknowledge rises
+   * - R13
+     - ECO revision. SIMD2 is fenced and 20 workgroups are queued.
+       ``csr_rst_n`` pulses alone. The mask returns to 0000 and
+       ``CTRL.DISP_EN`` to 0, and the core follows within three cycles. New
+       dispatches stop, but the queued workgroups are still selected with
+       SIMD2 eligible, and one sent to SIMD2 never retires and holds its tag
+       and LDS.
+     - High
+     - Proposed. The ECO's design keeps fenced SIMDs out of selection across
+       a register-port reset, for example by holding selection from that reset
+       until ``CTRL.DISP_EN`` is written 1 again.
+     - ECO bench case (with the launch-disable ECO), ``csr_rst_n`` alone with
+       the mask set and the queue full
+   * - R14
+     - The interface datasheet states full rate while the SIMD returns credits
+       at once, without a figure. A credit is away from the cycle the drain
+       spends it until it can be spent again, about four cycles inside the
+       partition (SRAM read, output register, credit register, counter,
+       planned) plus the SIMD's delay d from the row at its pins to the credit
+       at its pins. With 8 credits and d = 5, the drain sends 8 rows every 9
+       cycles, and a wave takes 6.75 cycles instead of 6 at G = 16.
+     - Medium
+     - Proposed. The SIMD returns each credit within four cycles of its row
+       (Archway-WLA Integration Notes, section 7). The figure moves into the
+       interface datasheet once the drain's pipeline is fixed.
+     - ``+test=credits`` and ``+test=workload`` with the SIMD model at that
+       delay
+   * - R15
+     - W = 1 without LDS at G = 16 with the queue backed up. Each workgroup
+       takes one write and one read of the single-port queue SRAM, so the
+       queue passes one workgroup every two cycles and each partition gets one
+       wave every 8 cycles. The plan's full rate for workgroups without LDS
+       holds only while the queue is empty.
+     - Medium
+     - None to the memory, which the requirements fix as one 128x64 SRAM. Full
+       rate is stated for two or more waves a workgroup, and the single-wave
+       figures with and without LDS are recorded.
+     - ``+test=workload`` (single-wave figures)
+
+2. Later Reviews
+================
+
+The designs of both ECOs (Archway-WLA Specification, section 14) change the
+architecture and get the same review before their scripts are written. Findings
+R5 and R13 are inputs to those reviews.

@@ -1,0 +1,645 @@
+.. ======================================================================
+.. spec.rst
+.. Specification of the Archway-WLA wave launcher
+.. ======================================================================
+
+=========================
+Archway-WLA Specification
+=========================
+
+1. Design
+=========
+
+Archway-WLA is the wave launch and resource allocator of one GPU shader core.
+It accepts workgroup dispatches from the distributor, allocates shared memory
+(LDS), vector registers and a wave slot for every wave, launches the waves on
+the core's four wave32 SIMDs and writes the thread, workgroup and dispatch IDs
+of every wave into the SIMD register file. The block is implemented in ASAP7 at
+900 MHz (``core_clk``, 1.111 ns). The top level ``wla_top`` holds the shared
+logic and memories. The partition ``wla_simd`` serves one SIMD, and it is
+hardened once and placed four times under the top.
+
+Ports, registers and the behaviour seen at the ports are specified in the
+Archway-WLA Interface Datasheet and are not repeated here. Two revisions ship,
+the base revision and the ECO revision, which adds the two late changes of
+section 14.
+
+Figures marked as planned are planning estimates. They will be replaced by
+measured figures from the testbench and the flow runs. Findings R1 to R15 are
+those of the Archway-WLA Design Review.
+
+2. Units
+========
+
+2.1 Top level
+-------------
+
+The top level contains the dispatch path on ``core_clk`` and the register port
+on ``csr_clk``. The following table lists its units in data-flow order.
+
+============== ============================================================ =======
+Unit           Function                                                     Planned
+                                                                            cells
+============== ============================================================ =======
+wla_csr        Register port, handshake into the core domain, staging of     1,800
+               256-bit descriptor writes
+wla_dispatch   Dispatch input register, workgroup queue with an empty-queue  1,800
+               bypass, descriptor read and descriptor check
+wla_lds_alloc  First-fit search over the 256-granule LDS bitmap, with a       5,500
+               three-cycle search-and-update loop and frees merged into
+               the update
+wla_extent     Tags, extent memory, 64 live-wave counters with four          2,400
+               decrement ports, LDS free requests
+wla_select     SIMD selection by rotating priority, one outstanding          3,000
+               assignment and one assignment register per partition
+Glue           Clock gates, synchronizers, reset distribution                  500
+Total                                                                       15,000
+============== ============================================================ =======
+
+2.2 Partition
+-------------
+
+The partition is one ``core_clk`` domain. The following table lists its units
+in data-flow order.
+
+=============== =========================================================== =======
+Unit            Function                                                    Planned
+                                                                            cells
+=============== =========================================================== =======
+wla_vgpr_alloc  Admission check, first-fit search over the 64-segment        3,500
+                register bitmap in a two-cycle loop, out-of-order release,
+                published resources net of pending waves
+wla_wave_table  32 wave slots, slot free list, retire queue                  1,500
+wla_id_gen      G lane values a cycle of the three ID registers              9,000
+wla_staging     Two ping-pong banks of 512-bit rows, write registers         3,500
+wla_vrf_drain   Bank read, reorder into the SIMD pin order, the              4,000
+                credit-controlled register-file write port
+wla_launch      Launch descriptor assembly and the 160-bit launch port       1,500
+Glue            Clock gates, reset distribution                              1,000
+Total                                                                       24,000
+=============== =========================================================== =======
+
+The ID generator count holds for G = 16 (section 4).
+
+3. Dispatch Path and Latency
+============================
+
+A workgroup that finds the queue empty bypasses the queue SRAM. The following
+table gives the planned pipeline of such a workgroup with nothing else in the
+block. Edges are ``core_clk`` rising edges, counted from the edge that accepts
+the dispatch.
+
+======== ============================== =========================================
+Edge     Unit                           Step
+======== ============================== =========================================
+0        wla_dispatch                   Dispatch captured in the input register,
+                                        queue bypassed
+1        wla_dispatch                   Descriptor SRAM read
+2        wla_dispatch                   Descriptor fields registered. W, S, L
+                                        and W x S derived, descriptor checked.
+3 to 5   wla_lds_alloc, wla_select,     LDS search (two cycles) and bitmap
+         wla_extent                     update. SIMD chosen in parallel, tag
+                                        taken, extent written.
+6        wla_select                     Assignment register above the chosen
+                                        partition
+7        wla_vgpr_alloc                 Partition input register, admission
+                                        check
+8 to 9   wla_vgpr_alloc, wla_wave_table Start positions registered, first start
+                                        picked and bitmap updated, wave slot
+                                        taken
+10       wla_wave_table, wla_launch     Wave table written, launch descriptor
+                                        assembled
+11       wla_launch                     ``lnc_valid`` out
+======== ============================== =========================================
+
+The planned path is 11 cycles against the limit of Archway-WLA Interface
+Datasheet, section 7.6. The three spare cycles are kept for register stages
+that timing closure may add. The measured figure comes from the testbench and
+will be added here. A workgroup that meets a non-empty queue is written to the
+queue SRAM and read back at the head, which the limit does not cover.
+
+4. Throughput
+=============
+
+4.1 Partition rate
+------------------
+
+A wave needs 96 lane values (three ID registers of 32 lanes), which make six
+512-bit rows. The ID generator computes G lane values a cycle, so a partition
+launches one wave every 96/G cycles. G is the parameter ``ID_LANES``. It is 16
+in this revision, and any value from 8 to 16 is accepted. The following table
+gives both ends of the range.
+
+==== =============== ======================================== ==================
+G    Cycles a wave   Staging write each cycle                 Drain demand
+==== =============== ======================================== ==================
+16   6               One row, to both SRAMs of a bank         One row a cycle
+8    12              Half a row, to one SRAM                  One row every two
+                                                              cycles
+==== =============== ======================================== ==================
+
+The register loop allocates one wave every two cycles, and the drain sends one
+row a cycle while it holds a credit, so neither limits the rate. The credit
+loop must close within the 8 credits (Archway-WLA Integration Notes,
+section 7).
+
+4.2 Supply from the top level
+-----------------------------
+
+The four partitions together need 4G/96 waves a cycle, which is 2/3 at G = 16.
+Three parts of the top level bound the supply of workgroups of W waves.
+
+* The LDS loop takes three cycles, so workgroups with LDS supply W/3 waves a
+  cycle. This meets the demand when W is at least G/8, so at G = 16 two waves
+  a workgroup are enough and supply then equals demand exactly (finding R3).
+  At G = 8 every workgroup size runs at full rate.
+* The queue SRAM has one port, and every workgroup that passes through it takes
+  one write and one read. A backed-up queue therefore passes one workgroup
+  every two cycles, W/2 waves a cycle, which meets the demand when W is at
+  least G/12 (finding R15).
+* With the queue empty, the bypass hands out one workgroup without LDS every
+  cycle.
+
+The following table gives the resulting rate of each partition at G = 16.
+
+===================================== ====================== ===================
+Workgroups                            Limited by             Rate per partition
+===================================== ====================== ===================
+W of 2 or more, with or without LDS   ID generator           One wave every 6
+                                                             cycles
+W = 1 with LDS                        LDS loop               One wave every 12
+                                                             cycles
+W = 1 without LDS, queue backed up    Queue SRAM port        One wave every 8
+                                                             cycles
+W = 1 without LDS, queue empty        ID generator           One wave every 6
+                                                             cycles
+===================================== ====================== ===================
+
+The sustained workload (``+test=workload``) measures the throughput figure with
+multi-wave workgroups and records the single-wave figures. Note that at most 64
+workgroups are in flight, one a tag, so single-wave workgroups can occupy at
+most half of the core's 128 wave slots.
+
+5. Memories
+===========
+
+The block contains 35 SRAM macros of the ASAP7 kit, each with one read/write
+port and each instantiated through its wrapper (``wla_sram_64x256`` and the
+like). The following table lists them, with the partition's counts given as
+macros a partition times four partitions.
+
+================== ========= ================= ===== ========= ===================
+Memory             Level     Macro             Count Words x   Contents
+                                                     bits
+================== ========= ================= ===== ========= ===================
+Staging banks      partition fakeram7_64x256   4 x 4 64 x 256  ID rows, two SRAMs
+                                                               to a 512-bit row
+Wave table         partition fakeram_32x46     4 x 4 32 x 46   184 bits for each
+                                                               of 32 wave slots
+Kernel descriptors top       fakeram7_64x256   1     64 x 256  One descriptor a row
+Workgroup queue    top       fakeram7_128x64   1     128 x 64  One 54-bit entry a
+                                                               workgroup
+Extents            top       fakeram7_64x28    1     64 x 28   LDS base and size,
+                                                               one row a tag
+================== ========= ================= ===== ========= ===================
+
+A staging bank is a pair of SRAMs read and written as one 512-bit row. SRAM 0
+of a bank holds lanes 0 to 7 of the row (bits 0 to 255) and SRAM 1 lanes 8 to
+15. A bank of 64 rows holds ten complete waves (60 rows). Because each SRAM has
+one port, a bank belongs either to the ID generator or to the drain. The banks
+change hands only at a wave boundary, when the drain has emptied its bank and
+the other bank holds at least one complete wave. A row is therefore never read
+before both of its halves are written, also at G = 8 (finding R4).
+
+The four wave-table SRAMs are read and written together as one 184-bit slot.
+A slot is planned to hold the wave's 160-bit launch descriptor and the
+workgroup's ``dim_x_log`` and ``dim_y_log``, which the ID generator needs (168
+bits).
+
+A queue entry holds only the ``desc``, ``wg_id`` and ``disp_num`` fields of the
+dispatch, 6 + 32 + 16 = 54 bits. Everything else that the launch needs comes
+from allocation or from the descriptor, which is read at the head. A
+54-bit entry fits one 64-bit row, so the queue holds 128 workgroups and each
+workgroup costs one write and one read. Whole 128-bit dispatches would need
+16,384 bits against the macro's 8,192 (finding R10).
+
+A row of the extent memory holds the LDS base (8 bits) and size (9 bits) of the
+workgroup with that tag. A workgroup with LDS writes its row when it takes its
+extent, and the row is read once when the workgroup's last wave retires, to
+free the granules. A workgroup without LDS needs neither access.
+
+The descriptor memory is shared by ``DESC_COMMIT`` writes and the head
+workgroup's reads, as Archway-WLA Interface Datasheet, section 5.5 describes.
+No SRAM is cleared by a reset.
+
+6. Allocation
+=============
+
+6.1 Descriptor check
+--------------------
+
+The descriptor check runs on the registered descriptor fields (edge 2 in
+section 3). A workgroup that breaks any rule of Archway-WLA Interface
+Datasheet, section 4.2 is dropped there and counted. It takes no tag, no LDS
+and no SIMD. The check is needed because the queue is strictly in order. A
+workgroup that can never run would block every workgroup behind it, and one
+with no waves would hold its LDS for good, because no retire would ever free it
+(finding R9).
+
+6.2 LDS and tags
+----------------
+
+``wla_lds_alloc`` searches the 256-granule bitmap first fit. Search and update
+take three cycles, and a range freed by a last retire is merged into the update
+cycle so that the next search sees it. A workgroup with L = 0 skips the search
+and takes only a tag. The tag is the row of the extent memory and the index of
+the live-wave counter, which starts at W and counts down on every ``done_`` of
+the workgroup. When it reaches zero the extent is freed and then the tag.
+
+6.3 SIMD selection
+------------------
+
+``wla_select`` registers a 4-bit eligibility vector ``eligible_q``, one bit a
+SIMD, from the published ``avail_slots`` and ``avail_run`` of each partition,
+the head workgroup's W and W x S, and the outstanding flags. A SIMD with an
+assignment outstanding is not eligible. The flag is cleared by ``wg_admit``,
+which leaves the partition from the same register stage as the ``avail_``
+figures that already count the admitted workgroup. The top therefore never
+selects on figures that miss one of its assignments (finding R2).
+
+6.4 Admission
+-------------
+
+A partition admits a workgroup of W waves of S segments when its net figures
+allow it (Archway-WLA Interface Datasheet, section 6.4). Net means that the
+waves already admitted and not yet allocated are counted as taken, their slots
+from the free slots and their segments (the segments owed) from the largest
+free run. The waves are then allocated one at a time by the two-cycle loop.
+
+The net figures guarantee that every admitted wave fits. Let R be the largest
+free run and O the segments owed. Admission keeps R at least O, because it
+accepts W x S only up to R − O. A wave of S segments takes the first run that
+fits. If that run is not the largest one, R stays and O falls by S. If it is
+the largest one, R falls by at most S and O falls by S. A release only merges
+segments into runs and never lowers R. R is thus at least O in every cycle, and
+because every owed wave needs at most O segments, the next owed wave always
+finds a run. Slots follow by plain counting. An admitted workgroup waits only
+for the loop and never for a retire, and a partly launched workgroup never
+holds space that another admitted one needs (finding R1).
+
+Neither an allocation nor a release lowers R − O, so the figures that the top
+saw when it chose a partition still hold when the assignment arrives. Every
+assignment is therefore admitted on arrival.
+
+6.5 ID rows and drain
+---------------------
+
+The generator writes the six rows of each wave, in the order of Archway-WLA
+Interface Datasheet, section 7.4, into the bank it owns. The drain reads one
+row a cycle while it holds a credit, reorders the 16 lanes into register-file
+bank order (Archway-WLA Interface Datasheet, section 10) and registers them at
+the south edge. The launch descriptor leaves before the wave's rows, so the
+SIMD must hold the wave until its last row has arrived.
+
+7. Floorplan
+============
+
+7.1 Partition outline
+---------------------
+
+The partition has a 2:1 outline derived from its planned content. Utilization
+counts the macros, as the flow reports it. The following table derives the
+outline.
+
+======================= ============= =========================================
+Item                    Area          Derivation
+======================= ============= =========================================
+Standard cells          2,640 um2     24,000 cells x 0.11 um2 (planned)
+Staging SRAMs           6,224 um2     4 x 33.25 um x 46.80 um
+Wave-table SRAMs          272 um2     4 x 6.08 um x 11.20 um
+Content                 9,137 um2     Sum of the above
+Core at 46% utilization 19,863 um2    9,137 um2 / 0.46
+Outline                 200 x 100 um  Height sqrt(19,863 / 2) = 99.7 um
+======================= ============= =========================================
+
+The macros leave about 13,500 um2, of which the standard cells fill about 20%.
+The rest is kept for the tracks that the 512-bit buses and the prefix trees of
+the bitmap search need.
+
+7.2 Partition bands
+-------------------
+
+Data flows from north to south through three bands. The following table gives
+their planned contents.
+
+====== ====== ================================================ ======= ========
+Band   Height Contents                                         Cells   Density
+====== ====== ================================================ ======= ========
+North  28 um  Top-side pins and clock entry, wla_vgpr_alloc,   14,000  28%
+              wave-table control, wla_id_gen
+Middle 50 um  Staging SRAMs in two facing pairs, wave-table     3,500  Macros
+              SRAMs between the pairs, wla_staging in the
+              channels
+South  22 um  wla_vrf_drain output registers and wla_launch     5,500  14%
+              registers along the edge in pin order
+====== ====== ================================================ ======= ========
+
+The glue cells are spread over all bands. Density is cell area (0.11 um2 a
+cell) over band area, for example 1,540 um2 over 200 x 28 um in the north band.
+
+The middle band is 46.8 um of staging SRAM with a halo of 1.6 um above and
+below. From west to east it is planned as A0, channel, B0, wave-table column,
+A1, channel, B1. A0 and B0 hold bits 0 to 255 of banks A and B, and A1 and B1
+bits 256 to 511. The pin edge of each SRAM (M4, west edge) faces its channel,
+so A0 and A1 are mirrored. Each channel holds the write registers and
+bank-select multiplexers of its eight lanes.
+
+A channel carries about 512 vertical signals, 256 bits of write data from the
+north and 256 bits of selected read data to the south. M3 and M5 give 1/0.036 +
+1/0.048 = 48 tracks per um, and with half of them usable the channel needs
+about 21 um. The SRAMs block only M1 to M4, so M5 and M6 also cross them. The
+widths then add up to 4 x 33.25 um of SRAM, 6.08 um of wave-table column (its
+four SRAMs stacked are 44.8 um high) and two channels of about 21 um, which is
+181 um. About 19 um is left for halos and edge margins.
+
+Every SIMD-side pin is on the south edge in the order of Archway-WLA Interface
+Datasheet, section 10. The following table counts them.
+
+========================== ===== =============
+Group                      Pins  Edge share 
+========================== ===== =============
+Retire                         6   1.7 um
+Launch                       161  46.2 um
+Write control and credit      18   5.2 um
+Write data                   512 146.9 um
+Total                        697 200.0 um
+========================== ===== =============
+
+The average pitch is 0.29 um, six M5 tracks of 0.048 um a pin. Lane i lies in
+register-file bank i mod 4, so the lanes of both channels interleave along the
+edge, and each channel's 256 bits spread over its whole length. About 256
+signals cross the middle of the south band horizontally, against 458 M4 tracks
+and 343 M6 tracks in its 22 um. This reorder, beside the launch bus, is the
+main routing risk of the partition. The north edge carries 185 pins (``wg_``,
+``avail_``, ``done_``, clock, reset and scan).
+
+7.3 Top level
+-------------
+
+The top level is a strip with the four partitions in a row along its south
+edge. The following table derives its size.
+
+====== ======= ===============================================================
+Size   Value   Derivation
+====== ======= ===============================================================
+Width  840 um  4 partitions x 200 um + 3 channels x 10 um = 830 um, plus edge
+               margins
+Height 165 um  Buffer band 5 um + partitions 100 um + north band 55 um =
+               160 um, plus edge margins
+====== ======= ===============================================================
+
+The north band holds the top's logic and its three SRAMs, with the dispatch and
+register ports and the clock entry at the north edge near its centre. Its height
+is set by the 46.8 um descriptor SRAM and its halos. The top's content,
+1,650 um2 of cells (15,000 x 0.11 um2, planned) and 2,005 um2 of SRAM, fills
+about 8% of the band, because the width of the strip comes from the
+partitions. The assignment register of each partition sits above that
+partition.
+
+The band below the partitions holds one buffer for every SIMD-side pin, 2,788
+buffers of 0.073 um2 (``BUFx2``), which fill about 5% of it. Each top-level
+``simdK_`` pin is placed directly below the partition pin it serves. The
+channels between partitions are at most 10 um wide. The partitions use M1 to
+M6, so the top can cross them only on M7, which is vertical. Every horizontal
+top-level connection therefore runs in the north band or in the buffer band.
+
+8. Clocking
+===========
+
+Both clocks enter at ports and neither is divided (Archway-WLA Interface
+Datasheet, section 2). ``core_clk`` is one eighth of the 7.2 Gb/s memory pin
+rate. At each level the SRAM clock pins are balanced with the register clock
+pins in one tree. Clock gates, synchronizers and reset synchronizers are
+instantiated through ``wla_clock_gate``, ``wla_sync`` and ``wla_reset_sync``.
+
+The only clock-domain crossing is in ``wla_csr`` at the top, between
+``csr_clk`` and ``core_clk``. Accesses to core-domain registers and descriptor
+commits cross by a four-phase level handshake through two-flop synchronizers,
+with the data held stable (Archway-WLA Interface Datasheet, section 5.3). The
+bits that act one by one, ``CTRL.DISP_EN`` and in the ECO revision the
+launch-disable mask, cross as static bits, each through its own synchronizer.
+Every crossing path, in either direction, is bounded by a maximum delay of one
+``core_clk`` period with clock latency ignored, and its hold check is removed.
+No crossing is a false path.
+
+In the scan shift mode both clocks run at 10 ns and ``scan_en`` opens every
+clock gate.
+
+9. Reset
+========
+
+Each reset passes through a reset synchronizer in its own domain. Every other
+register has a synchronous reset, so that every functional register can be a
+scan flop, because the ASAP7 scan flops have no asynchronous reset. The top
+registers its synchronized core reset once more before it reaches the
+partitions, so the partitions leave reset one ``core_clk`` edge after the
+top-level logic. No port can observe the extra edge, because no workgroup reaches a
+partition until several cycles after the first dispatch, and a retire or credit
+in that cycle finds nothing to act on.
+
+Archway-WLA Interface Datasheet, section 2 gives what a reset of one domain
+alone does at the ports. The following table adds the consequences inside each
+unit.
+
+============== ========================================== ======================
+Unit           ``core_rst_n`` alone                       ``csr_rst_n`` alone
+============== ========================================== ======================
+wla_csr        CSR-side registers keep their values. The  CTRL and DESC_INDEX
+               core side of the handshake restarts, with  reset. DESC_DATAk kept.
+               the outcomes of Interface Datasheet,       An access in progress
+               section 5.4 (finding R12).                 is abandoned.
+wla_dispatch   Input register and queue pointers cleared  Not affected. The
+               and queue contents discarded. Descriptors  core's copy of CTRL
+               written before the reset stay valid. The   follows within three
+               core's copy of CTRL is reloaded within     cycles, so
+               three cycles.                              ``disp_ready`` falls.
+wla_lds_alloc  Bitmap empty                               Not affected
+wla_extent     Every tag free, live-wave counters zero    Not affected
+wla_select     No assignment outstanding, ``eligible_q``  Not affected. In the
+               clear, priority restarts at SIMD 0. The    ECO revision the mask
+               ECO mask is reloaded within three cycles.  returns to its reset
+                                                          value (finding R13).
+wla_vgpr_alloc Bitmap empty, nothing owed                 Not affected
+wla_wave_table Every slot free, retire queue empty        Not affected
+wla_id_gen     Generator idle                             Not affected
+wla_staging    Both banks empty                           Not affected
+wla_vrf_drain  Credit counter at its reset value          Not affected
+============== ========================================== ======================
+
+Queued and in-flight workgroups keep running through a register-port reset
+alone. Software writes the configuration again after it.
+
+10. Scan
+========
+
+Scan chains are built per clock domain and stitched in placement order. The
+following table gives the chains of each level. The port numbering is in
+Archway-WLA Interface Datasheet, section 9.
+
+========= ============ ====== ===========================================
+Level     Domain       Chains Notes
+========= ============ ====== ===========================================
+Partition ``core_clk`` 4      Partition logic
+Top       ``core_clk`` 2      Top-level core logic
+Top       ``csr_clk``  1      Register-port side of ``wla_csr``
+Top       Partitions   16     Four chains of each partition, passed
+                              straight through
+========= ============ ====== ===========================================
+
+Every functional register is a scan flop, the two-flop synchronizers included.
+The reset synchronizers keep their asynchronous assertion and stay off the
+chains. Chain lengths are balanced within each level and are taken from the scan
+insertion report. The chain order is frozen
+with the floorplan, and ECO flops join existing chains.
+
+11. Power
+=========
+
+The partition's supply pins are on M6, and the top's M7 straps over the whole
+strip reach them. The partition routes on M1 to M6 and the top on M1 to M7.
+
+The static IR-drop limit of 3% a rail is shared as 1.5% for the partition and
+1.5% for the top, because the drops of the two levels add. A partition cell
+sees the top's drop down to the partition's M6 pins plus the drop in the
+partition grid from those pins. At the nominal 0.7 V each share is 10.5 mV.
+
+Macro power is counted as 3 mW for each ``fakeram7_64x256`` or
+``fakeram7_128x64`` and 1 mW for each smaller macro. The following table totals
+it.
+
+========================= ============================================ ========
+Level                     Macros                                       Power
+========================= ============================================ ========
+Partition                 4 x fakeram7_64x256, 4 x fakeram_32x46       16 mW
+Top level alone           fakeram7_64x256, fakeram7_128x64,             7 mW
+                          fakeram7_64x28
+Top with four partitions                                               71 mW
+========================= ============================================ ========
+
+Logic power is taken from the activity of the sustained workload. SLVT cells
+are limited to 32% of the cells at each level.
+
+12. Timing
+==========
+
+12.1 Corners
+------------
+
+The following table gives the analysis corners.
+
+========== ============================== ====================================
+Check      Corner                         Derate
+========== ============================== ====================================
+Setup      SS, 0.63 V, 100 C              5% OCV on cells and nets
+Hold       SS, and FF (0.77 V, 0 C)       5% OCV on cells and nets
+SRAMs      Typical view only (0.7 V,      10%, so figures that rest on it are
+           25 C)                          estimates
+========== ============================== ====================================
+
+Clock uncertainty is 35 ps for setup and 10 ps for hold in every mode.
+
+12.2 Port budgets
+-----------------
+
+A budget is the external share of the period, counted from the mean clock
+arrival at the level's registers, and applies to input and output delays in
+both modes. The top-level budgets are locked. The partition's are derived from
+them, as the following table shows.
+
+=================================== ========= ======= ======= ======================
+Ports                               Level     Input   Output  Derivation
+=================================== ========= ======= ======= ======================
+``disp_``                           top       0.60 ns 0.60 ns Distributor across the
+                                                              core
+``csr_``                            top       1.6 ns  1.6 ns  On ``csr_clk``
+``simdK_``                          top       0.45 ns 0.45 ns SIMD beside the south
+                                                              edge
+``lnc_``, ``vrf_``, ``ret_``        partition 0.50 ns 0.50 ns Top's 0.45 ns plus
+                                                              about 50 ps for the
+                                                              pass-through buffer
+                                                              and wire (planned)
+``wg_``, ``avail_``, ``done_``      partition 0.55 ns 0.55 ns Half the period on
+                                                              each side of the
+                                                              boundary
+=================================== ========= ======= ======= ======================
+
+The split of the SIMD-side budget holds only when the partition's registers and
+the top's registers share one mean clock arrival. The top's clock tree must
+therefore reach each partition's clock pin earlier than its own registers by the
+partition's insertion delay (finding R11).
+
+13. ECO Provisions
+==================
+
+An ECO adds at most 150 cells a level and moves under 1% of the placed cells,
+about 240 in the partition and 150 in the top (planned). New flops join existing
+clock leaves and scan chains. Two registers give the ECOs a few named nets to
+change, as the following table lists.
+
+================= ============== ===== =========================================
+Register          Module         Width ECO
+================= ============== ===== =========================================
+``start_legal_q`` wla_vgpr_alloc 64    Bank-group mask on the legal start
+                                       positions
+``eligible_q``    wla_select     4     Launch-disable mask on the eligible SIMDs
+================= ============== ===== =========================================
+
+Synthesis keeps the module hierarchy and both registers by name. Without them
+the start candidates dissolve into the loop, and copying the fan-in of the
+changed register would bring about 3,000 cells of ``wla_vgpr_alloc`` (finding
+R6). Spare cells with tied inputs are placed at both levels after global
+placement.
+
+14. Late Changes
+================
+
+Both changes arrive after netlist freeze and are planned work. Each is a script
+on the frozen routed database. Its RTL change is kept as a patch applied to a
+copy, and the result is proved equivalent to the changed RTL and signed off
+again. Floorplan, clock tree and scan order stay frozen.
+
+14.1 Bank-group rule
+--------------------
+
+In the partition, a run of eight or more segments may not cross a 16-segment
+boundary. The mask is applied to ``start_legal_q`` inside the two-cycle loop,
+so that for S of 8 or more a start s stays legal only when (s mod 16) + S is at
+most 16. The change awaits approval of the SIMD's bank-conflict fix.
+
+Under the rule a 16-segment group holds 16/S waves, rounded down, for S from 8
+to 16. The following table gives what an empty SIMD can hold.
+
+========= =============== ===============
+S         Waves a group   Waves a SIMD
+========= =============== ===============
+8         2               8
+9 to 16   1               4
+Over 16   0               0
+========= =============== ===============
+
+A workgroup with more waves than that, or with S over 16, can never run. The
+base check passes some of them (S = 10 and W = 6 gives W x S = 60), so the ECO
+revision drops them with an error count (finding R5). The largest free run no
+longer proves that admitted waves fit, so the ECO revision needs a different
+admission figure and published resources. The ECO's design states where the
+drop check sits and how the guarantee of section 6.4 is kept, and it is
+reviewed before its script is written.
+
+14.2 Launch-disable mask
+------------------------
+
+At the top, a 4-bit register-port field removes fenced SIMDs from selection,
+for SIMD harvesting in the next stepping. It crosses into the core as static
+bits, each through a separate synchronizer, and masks ``eligible_q``. After a core
+reset alone the core sees the mask again before ``disp_ready`` rises (finding
+R7). The behaviour after a register-port reset alone is open (finding R13).
