@@ -37,11 +37,13 @@ csr_clk     4.0 ns    top only     Register-port handshake and CSR-side state
 at 10 ns.
 
 Both resets are active low and may be asserted asynchronously. Each is
-synchronized to its own clock before use. The top's logic leaves reset two
-rising edges of its clock after the reset input is released. The top passes
-the core reset to each partition through one register stage, and the
-partitions register it once more, so they leave reset four ``core_clk`` edges
-after ``core_rst_n`` is released.
+synchronized to its own clock before use. The top's logic enters reset at the
+first rising edge of its clock after the reset input falls, and leaves it two
+rising edges after the reset input is released. The top passes the core reset
+to each partition through one register stage, and the partitions register it
+once more, so the partitions enter reset at the third ``core_clk`` edge after
+``core_rst_n`` falls and leave it four edges after ``core_rst_n`` is released.
+Until a partition enters reset it works on normally.
 
 ======================== ======================================================
 Event                    Effect
@@ -61,11 +63,26 @@ Event                    Effect
                          Queued and in-flight work is not affected.
 ======================== ======================================================
 
-No port accepts a transfer while the logic behind it is in reset. While
-``core_rst_n`` is low, or its synchronized copy is still asserted,
-``disp_ready``, ``simdK_lnc_valid``, ``simdK_vrf_valid`` and the partitions'
-handshakes are low, and ``simdK_ret_valid`` and ``simdK_vrf_credit`` are
-ignored. While the CSR domain is in reset, ``csr_ack`` is low.
+No port accepts a transfer while the logic behind it is in reset. The
+following table gives, for each port, the edges at which its logic is in
+reset, counted from the edge at which the reset falls (edge 0) and from the
+edge at which it is released (edge 0 of the release).
+
+================================ =================== =========================
+Ports                            In reset from       Out of reset from
+================================ =================== =========================
+``disp_ready``                   edge 1 of the fall  edge 2 of the release, and
+                                                     low for three more cycles
+``simdK_lnc_valid``,             edge 3 of the fall  edge 4 of the release
+``simdK_vrf_valid`` (low);
+``simdK_ret_valid``,
+``simdK_vrf_credit`` (ignored)
+``csr_ack`` (low)                edge 1 of the fall  edge 2 of the release
+                                 of ``csr_rst_n``    of ``csr_rst_n``
+================================ =================== =========================
+
+A transfer that the table does not hold off is part of the work that the reset
+then discards.
 
 After a core reset the SIMD must treat every resident wave of that core as
 gone: it returns no retire and no credit for a wave launched before the reset,
@@ -96,7 +113,9 @@ stable while ``disp_valid`` is high and the dispatch has not been accepted.
 ``disp_ready`` is high when the core is out of reset and has seen the static
 configuration bits again, ``CTRL.DISP_EN`` is 1, and the workgroup queue has
 room for one more dispatch after those already accepted. The queue holds 128
-workgroups, plus the workgroup at its head.
+workgroups, plus the workgroup at its head. While the queue memory holds
+entries, ``disp_ready`` is also low in the cycle after each accepted dispatch,
+because the memory's one port must give the head a read cycle.
 
 3.2 Dispatch fields
 -------------------
@@ -147,7 +166,10 @@ Bits       Field      Description
 103:100    dim_y_log  log2 of the workgroup's Y size (ly)
 ========== ========== =========================================================
 
-The descriptor is read when the workgroup reaches the head of the queue.
+The descriptor is read when the workgroup reaches the head of the queue. Bits
+115:104 hold values that the block derives from ``waves`` and ``segments``
+when ``DESC_DATA2`` is written, and the values that software writes there are
+not used.
 
 4.2 Dropped dispatches
 ----------------------
@@ -156,6 +178,8 @@ A workgroup whose descriptor can never run is dropped at the head of the queue.
 It takes no tag, no LDS and no SIMD, and the next workgroup is handled as if
 the dropped one had never been queued. Every dropped workgroup increments
 ``DROP_COUNT`` and sets the ``DROP_CAUSE`` bits of every rule that it breaks.
+A drop in the same cycle as a write that clears either register is counted
+after the clear.
 
 === ================ ======================================
 Bit Cause            Rule
@@ -280,15 +304,15 @@ and size 0. A workgroup whose LDS does not fit waits at the head of the queue.
 
 The loop that searches and updates the bitmap takes three cycles, so at most
 one workgroup with LDS is allocated every three cycles. A granule range freed
-by a workgroup's last retire is cleared in the bitmap before any search that
-starts 24 cycles or more after the last wave's retire is seen at the
+by a workgroup's last retire, with no other free waiting, is cleared in the
+bitmap before any search that starts 24 cycles or more after the last wave's retire is seen at the
 partition's ``ret_`` port. A search already in progress may not see it.
 
 6.2 Tags
 --------
 
-Every workgroup that is not dropped takes a tag from 0 to 63, the lowest free
-one. The tag is free again when the workgroup's last wave has retired and its
+Every workgroup that is not dropped takes a tag from 0 to 63, the lowest one
+that was free in the cycle before its commit. The tag is free again when the workgroup's last wave has retired and its
 LDS has been released. At most 64 workgroups are in flight.
 
 6.3 SIMD selection
