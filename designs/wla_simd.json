@@ -15,9 +15,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "wla_tb",
     "files": [
@@ -40,7 +48,9 @@
       "tb/wla_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_simd0",
     "plusargs": [
       "+test=workload",
@@ -51,7 +61,9 @@
       "+test=core_reset",
       "+test=csr_reset",
       "+test=reg_reset",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
@@ -63,8 +75,16 @@
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/wla_simd.func.sdc"]
+    "sdc": [
+      "constraints/wla_simd.func.sdc"
+    ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

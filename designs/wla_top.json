@@ -29,12 +29,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "csr_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "csr_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "csr_rst_n", "active": "low", "sync": false}
+    {
+      "port": "csr_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wla_tb",
@@ -44,7 +60,9 @@
       "tb/wla_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=alloc",
@@ -54,7 +72,9 @@
       "+test=core_reset",
       "+test=csr_reset",
       "+test=reg_reset",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
@@ -69,8 +89,16 @@
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/wla_top.func.sdc"]
+    "sdc": [
+      "constraints/wla_top.func.sdc"
+    ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
