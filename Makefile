@@ -1,0 +1,145 @@
+# ======================================================================
+# Makefile
+# Archway-WLA build, flow stages, checks and sign-off
+# ======================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# ----------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------
+NUM_CORES   ?= 4
+FLOW_HOME   ?= /opt/orfs/flow
+VT_LIST     ?= LVT RVT
+export NUM_CORES FLOW_HOME VT_LIST
+export SYNTH_VT := $(VT_LIST)
+
+YOSYS       := yosys
+OPENROAD    := openroad -no_splash -threads $(NUM_CORES) -exit
+# save_image draws nothing without the GUI, which runs offscreen here
+PICTURE     := QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
+SIGNOFF     := signoff
+
+SIMD        := build/wla_simd
+TOP         := build/wla_top
+SIMD_VIEWS  := $(SIMD)/views/wla_simd.lef $(SIMD)/views/wla_simd_slow.lib \
+               $(SIMD)/views/wla_simd_typical.lib $(SIMD)/views/wla_simd_fast.lib
+
+RTL         := $(wildcard rtl/*/*.sv)
+FLOW_LIB    := $(wildcard flow/lib/*.tcl)
+
+.PHONY: all synth floorplan place views \
+        simd-synth simd-floorplan simd-place simd-views \
+        top-synth top-floorplan top-place \
+        check-floorplan check-floorplan-cases bench ci signoff clean
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: place
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+synth:      simd-synth top-synth
+floorplan:  simd-floorplan top-floorplan
+place:      simd-place top-place
+views:      simd-views
+
+simd-synth:     $(SIMD)/1_synth.v
+simd-floorplan: $(SIMD)/2_floorplan.odb
+simd-place:     $(SIMD)/3_place.odb
+simd-views:     $(SIMD_VIEWS)
+top-synth:      $(TOP)/1_synth.v
+top-floorplan:  $(TOP)/2_floorplan.odb
+top-place:      $(TOP)/3_place.odb
+
+build/%/1_synth.v: designs/%.json flow/synth.tcl $(RTL)
+	@mkdir -p build/$*/logs
+	DESIGN=$* $(YOSYS) -c flow/synth.tcl > build/$*/logs/1_synth.log 2>&1 \
+	    || { tail -20 build/$*/logs/1_synth.log; exit 1; }
+
+build/%/2_floorplan.odb: build/%/1_synth.v flow/floorplan.tcl flow/%/setup.tcl \
+                         flow/%/floorplan.tcl flow/%/pdn.tcl $(FLOW_LIB)
+	@mkdir -p build/$*/logs
+	LEVEL=$* $(OPENROAD) flow/floorplan.tcl > build/$*/logs/2_floorplan.log 2>&1 \
+	    || { tail -25 build/$*/logs/2_floorplan.log; exit 1; }
+	LEVEL=$* STAGE=2_floorplan $(PICTURE) flow/picture.tcl > build/$*/logs/2_floorplan_picture.log 2>&1
+
+build/%/3_1_global_place.odb: build/%/2_floorplan.odb flow/global_place.tcl flow/%/setup.tcl $(FLOW_LIB)
+	LEVEL=$* $(OPENROAD) flow/global_place.tcl > build/$*/logs/3_1_global_place.log 2>&1 \
+	    || { tail -25 build/$*/logs/3_1_global_place.log; exit 1; }
+
+build/%/3_place.odb: build/%/3_1_global_place.odb flow/place.tcl flow/%/setup.tcl $(FLOW_LIB)
+	LEVEL=$* $(OPENROAD) flow/place.tcl > build/$*/logs/3_place.log 2>&1 \
+	    || { tail -25 build/$*/logs/3_place.log; exit 1; }
+	@grep -h "FLW-004[123]" build/$*/logs/3_place.log
+	LEVEL=$* STAGE=3_place $(PICTURE) flow/picture.tcl > build/$*/logs/3_place_picture.log 2>&1
+
+# One corner a session, so no model takes another corner's delays
+VIEW_INPUTS := $(SIMD)/3_place.odb flow/views.tcl flow/wla_simd/setup.tcl $(FLOW_LIB)
+$(SIMD)/views/wla_simd_slow.lib $(SIMD)/views/wla_simd.lef &: $(VIEW_INPUTS)
+	LEVEL=wla_simd CORNER=SS $(OPENROAD) flow/views.tcl > $(SIMD)/logs/views_slow.log 2>&1
+$(SIMD)/views/wla_simd_typical.lib: $(VIEW_INPUTS)
+	LEVEL=wla_simd CORNER=TT $(OPENROAD) flow/views.tcl > $(SIMD)/logs/views_typical.log 2>&1
+$(SIMD)/views/wla_simd_fast.lib: $(VIEW_INPUTS)
+	LEVEL=wla_simd CORNER=FF $(OPENROAD) flow/views.tcl > $(SIMD)/logs/views_fast.log 2>&1
+
+# The top places the hardened partition by its views
+$(TOP)/2_floorplan.odb: $(SIMD_VIEWS)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+check-floorplan: $(SIMD)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SIMD)/logs/check_floorplan.log \
+	    | grep -E "^(PASS|FAIL|FLOORPLAN)"
+
+# Each damaged floorplan must fail the check that its name gives
+check-floorplan-cases: $(SIMD)/3_place.odb
+	@for case in tests/cases/floorplan_*.tcl; do \
+	    check=$$(basename $$case .tcl); check=$${check#floorplan_}; \
+	    log=$(SIMD)/logs/check_case_$$check.log; \
+	    if CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "$$case: the check passed a damaged floorplan"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$check:" $$log || { echo "$$case: no FAIL $$check in $$log"; exit 1; }; \
+	    echo "$$case: FAIL $$check, as expected"; \
+	done
+
+bench:
+	$(SIGNOFF) run signoff/wla_top.toml --only design,bench
+
+# ----------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------
+# Bench and mutants first, then both netlists, the partition's placement
+# with its floorplan check, and the early sign-off of both levels. Every
+# step runs even after a failure, so one run shows all that failed.
+ci:
+	@failed=""; \
+	$(SIGNOFF) run signoff/wla_top.toml --only lock,design,bench,mutants || failed="$$failed top-bench"; \
+	$(SIGNOFF) run signoff/wla_simd.toml --only lock,design,bench,mutants || failed="$$failed simd-bench"; \
+	$(MAKE) simd-synth top-synth || failed="$$failed synth"; \
+	$(MAKE) simd-place || failed="$$failed simd-place"; \
+	$(MAKE) check-floorplan check-floorplan-cases || failed="$$failed check-floorplan"; \
+	$(SIGNOFF) run signoff/wla_simd.toml --early $(SIMD)/3_place.odb || failed="$$failed simd-early"; \
+	$(SIGNOFF) run signoff/wla_top.toml --early $(TOP)/1_synth.v || failed="$$failed top-early"; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# Builds every stage that exists so far, then runs every check on each
+# level. A failed stage does not stop the checks, and the target fails
+# when anything did.
+signoff:
+	status=0; \
+	$(MAKE) simd-views top-place || status=1; \
+	$(SIGNOFF) run signoff/wla_simd.toml || status=1; \
+	$(SIGNOFF) run signoff/wla_top.toml || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(SIMD) $(TOP)

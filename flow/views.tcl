@@ -1,0 +1,31 @@
+# ======================================================================
+# views.tcl
+# Abstract and timing model of the hardened partition
+# ======================================================================
+source flow/lib/stage.tcl
+
+# One corner a session. With several corners loaded, every model gets the
+# slow corner's clock-to-output, which would hide hold misses at the top.
+set corner $::env(CORNER)
+set role   [dict get {SS slow TT typical FF fast} $corner]
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place"}]
+
+load_views [list $corner]
+read_db $build_dir/$source.odb
+
+# The SDC leaves the clock port's driving cell off while views are written,
+# because write_timing_model would add its delay to every arc.
+set ::writing_views 1
+read_constraints $sdc_file
+set_kit_rc
+estimate_parasitics -placement
+
+# Source latency is zeroed, since write_timing_model folds it into every arc
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $build_dir/views
+write_timing_model -library_name ${design_name}_$role -cell_name $design_name \
+    $build_dir/views/${design_name}_$role.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design_name.lef
+}

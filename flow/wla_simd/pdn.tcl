@@ -1,0 +1,39 @@
+# ======================================================================
+# pdn.tcl
+# Partition power grid, M1 rails to M6 pins
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Standard-cell grid
+# ----------------------------------------------------------------------
+# The M6 straps are the partition's supply pins, which the top reaches
+# from its M7 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 \
+    -pitch $m5_strap_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 \
+    -pitch $m6_strap_pitch -offset 1.2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------
+# Their supply pins are M4 bars across the whole macro. The core grid's
+# M5 straps run over them and drop onto every bar.
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,50 @@
+# ======================================================================
+# pdn.tcl
+# Top-level power grid, M1 rails to M7 straps
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Standard-cell grid
+# ----------------------------------------------------------------------
+# The M7 straps cover the whole strip and are the top's supply pins.
+# pdngen's V6 arrays stand 34 nm apart, under the 45 nm that the rule
+# deck wants, so the M6 to M7 vias get an explicit cut pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 \
+    -pitch $m5_strap_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 \
+    -pitch $m6_strap_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.544 \
+    -pitch $m7_strap_pitch -offset 2.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ----------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------
+# Their supply pins are the M6 straps of their own grids, met from above
+# by the top's M7 straps.
+define_pdn_grid -name partition -macro -cells wla_simd -voltage_domains CORE \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ----------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
