@@ -32,7 +32,8 @@ FLOW_LIB    := $(wildcard flow/lib/*.tcl)
 .PHONY: all synth floorplan place views \
         simd-synth simd-floorplan simd-place simd-views \
         top-synth top-floorplan top-place \
-        check-floorplan check-floorplan-cases bench ci signoff clean
+        check-floorplan check-floorplan-cases bench model-check xcheck \
+        scan-check pictures ci signoff clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -110,6 +111,30 @@ check-floorplan-cases: $(SIMD)/3_place.odb
 bench:
 	$(SIGNOFF) run signoff/wla_top.toml --only design,bench
 
+# Reference model self-tests, and the committed vectors against a fresh run
+# of their generator
+model-check:
+	python3 -m model.selftest
+	python3 -m model.gen_cases --check
+
+# Four-state RTL simulation, then the same on a copy with a reset removed,
+# which must fail
+xcheck:
+	tests/xcheck/run.sh
+	tests/xcheck/run.sh broken
+
+# Scan shift through every chain of the placed netlists
+scan-check: $(SIMD)/3_place.odb $(TOP)/3_place.odb
+	tests/scan/run.sh wla_simd
+	tests/scan/run.sh wla_simd --broken
+	tests/scan/run.sh wla_top
+
+# The layout pictures that the README and run records show, reduced from the
+# stage pictures (ImageMagick)
+pictures: $(SIMD)/3_place.odb $(TOP)/3_place.odb
+	convert $(SIMD)/3_place.png -resize 900x runs/wla_simd_place.png
+	convert $(TOP)/3_place.png -resize 900x runs/wla_top_place.png
+
 # ----------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------
@@ -118,6 +143,7 @@ bench:
 # step runs even after a failure, so one run shows all that failed.
 ci:
 	@failed=""; \
+	$(MAKE) model-check xcheck || failed="$$failed model-xcheck"; \
 	$(SIGNOFF) run signoff/wla_top.toml --only lock,design,bench,mutants || failed="$$failed top-bench"; \
 	$(SIGNOFF) run signoff/wla_simd.toml --only lock,design,bench,mutants || failed="$$failed simd-bench"; \
 	$(MAKE) simd-synth top-synth || failed="$$failed synth"; \

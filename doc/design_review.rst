@@ -12,9 +12,10 @@ Archway-WLA Design Review
 
 The plan of Archway-WLA was reviewed against its requirements before design
 work. Each finding is a fault shown by a concrete case. Findings R1 to R10 are
-fixed in the plan and in the Archway-WLA Interface Datasheet. Findings R11 to
-R15 are open, and their fixes are proposed but not yet carried by the plan or
-the interface datasheet.
+fixed in the plan and in the Archway-WLA Interface Datasheet. Of the findings
+raised during design, R12, R14 and R15 are fixed in the RTL or the interface
+datasheet, R11 waits on the top's clock tree and the flat timing check, and
+R13 belongs to the launch-disable ECO.
 
 The following table gives each finding with its failing case, its severity,
 the fix or the reason for none, and the bench run or flow run that covers it.
@@ -36,7 +37,8 @@ the fix or the reason for none, and the bench run or flow run that covers it.
      - High
      - Admission and the published ``avail_`` figures count slots and the
        largest run net of admitted waves not yet allocated.
-     - ``+test=exhaust``
+     - ``+test=alloc`` (exact-fit register runs after a partly launched
+       workgroup on all four SIMDs), ``+test=limits``
    * - R2
      - Idle core, W = 32, S = 2. WG1 goes to SIMD0, whose published figures
        change only several cycles later. WG2 is chosen from the same figures,
@@ -47,7 +49,8 @@ the fix or the reason for none, and the bench run or flow run that covers it.
      - One outstanding assignment per partition, cleared by ``wg_admit``,
        which leaves the same register stage as the updated ``avail_``. Every
        assignment is then admitted on arrival.
-     - ``+test=r2``
+     - ``+test=alloc`` and the closing audit of every run (four whole-SIMD
+       workgroups, W = 32, S = 2, placed twice)
    * - R3
      - W = 1 with LDS at G = 16. The three-cycle LDS loop supplies one
        workgroup every three cycles, and the four partitions need four waves
@@ -64,7 +67,8 @@ the fix or the reason for none, and the bench run or flow run that covers it.
      - Medium
      - Banks change hands only at a wave boundary, with at least one complete
        wave in the bank.
-     - ``+test=credits`` plus the G = 8 build
+     - ``+test=credits``. The G = 8 build was simulated only outside the
+       bench, since the bench may not override parameters.
    * - R5
      - ECO revision, S = 10, W = 6. W x S = 60 passes the base check and an
        empty SIMD publishes a run of 64, but only one 10-segment run fits in
@@ -105,21 +109,23 @@ the fix or the reason for none, and the bench run or flow run that covers it.
      - The handshake's data registers have no reset, no register has a read
        side effect, and the outcomes are stated in Archway-WLA Interface
        Datasheet, section 5.4.
-     - ``+test=csr_core_reset``
+     - ``+test=reg_reset`` (core reset swept over every cycle of a read, a
+       descriptor commit and a count clear)
    * - R9
      - A descriptor with no waves and 256 granules passes a check of W x S and
        granules, takes the whole LDS, and no wave ever retires to free it.
      - Medium
      - The descriptor check drops every case of Archway-WLA Interface
        Datasheet, section 4.2 and counts it.
-     - ``+test=drops``
+     - ``+test=drops``, ``+test=alloc``
    * - R10
      - 128 dispatches of 128 bits need 16,384 bits, and the 128x64 SRAM holds
        8,192. Two rows a workgroup would halve the queue and cost four port
        cycles a workgroup.
      - Medium
      - A queue entry holds only the 54 bits that the launch needs.
-     - ``+test=queue_full``
+     - ``+test=limits`` (queue of 128 plus the head, every field checked at
+       launch)
    * - R11
      - The partition meets its SIMD-side budget of 0.50 ns from the mean clock
        arrival at its own registers, but the top counts its 0.45 ns from the
@@ -143,12 +149,12 @@ the fix or the reason for none, and the bench run or flow run that covers it.
        12 ns after it rose and takes the read data in that window, so it can
        capture a mix of 5 and 0 (1 or 4).
      - Medium
-     - Proposed. A core reset leaves the core side of the handshake alone.
-       Its request synchronizer and acknowledge take the register-port reset,
-       synchronized to ``core_clk``. An acknowledged access is then never
-       made again, and one not yet made waits until the core leaves reset.
-     - ``+test=csr_core_reset``, with a one-cycle core reset just after the
-       acknowledge rises
+     - Fixed in the RTL. A core reset leaves the core side of the handshake
+       alone. Its request synchronizer and acknowledge take the register-port
+       reset, synchronized to ``core_clk``. An acknowledged access is then
+       never made again, and one not yet made waits until the core leaves
+       reset.
+     - ``+test=reg_reset``, ``+test=csr_reset``
    * - R13
      - ECO revision. SIMD2 is fenced and 20 workgroups are queued.
        ``csr_rst_n`` pulses alone. The mask returns to 0000 and
@@ -171,11 +177,9 @@ the fix or the reason for none, and the bench run or flow run that covers it.
        at its pins. With 8 credits and d = 5, the drain sends 8 rows every 9
        cycles, and a wave takes 6.75 cycles instead of 6 at G = 16.
      - Medium
-     - Proposed. The SIMD returns each credit within four cycles of its row
-       (Archway-WLA Integration Notes, section 7). The figure moves into the
-       interface datasheet once the drain's pipeline is fixed.
-     - ``+test=credits`` and ``+test=workload`` with the SIMD model at that
-       delay
+     - The interface datasheet (section 7.6) states the full rate for a SIMD
+       that returns each credit in the cycle after the row that took it.
+     - ``+test=workload`` (6 cycles a wave), ``+test=credits``
    * - R15
      - W = 1 without LDS at G = 16 with the queue backed up. Each workgroup
        takes one write and one read of the single-port queue SRAM, so the

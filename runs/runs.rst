@@ -1,0 +1,70 @@
+.. ======================================================================
+.. runs.rst
+.. Table of flow runs of Archway-WLA
+.. ======================================================================
+
+=================
+Archway-WLA Runs
+=================
+
+1. Runs
+=======
+
+Each run below was made by the Makefile from the commit given. Slack is
+setup at the SS corner (0.63 V, 100 C) with 5% derates and 35 ps of
+uncertainty, and hold at the FF corner. Area is standard-cell area without
+fill, taps and macros. A dash means the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC markers
+     - Area (um2)
+     - Record
+   * - synth-1
+     - both
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,744 (partition), 2,647 (top)
+     - Synthesis and the ID lane count
+   * - simd-place-1
+     - wla_simd
+     - placement
+     - +0.200
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - Partition placement
+   * - simd-place-2
+     - wla_simd
+     - placement, trial global route
+     - +0.239 (+0.230 routed)
+     - 0
+     - \-
+     - 0
+     - \-
+     - 2,089
+     - Partition placement
+   * - top-place-1
+     - wla_top
+     - placement, trial global route
+     - +0.044 (-0.041 routed)
+     - 0
+     - \-
+     - 0
+     - \-
+     - 3,536
+     - Top placement
