@@ -114,9 +114,36 @@ Edge     Unit                           Step
 
 The planned path is 11 cycles against the limit of Archway-WLA Interface
 Datasheet, section 7.6. The three spare cycles are kept for register stages
-that timing closure may add. The measured figure comes from the testbench and
-will be added here. A workgroup that meets a non-empty queue is written to the
-queue SRAM and read back at the head, which the limit does not cover.
+that timing closure may add. A workgroup that meets a non-empty queue is
+written to the queue SRAM and read back at the head, which the limit does not
+cover.
+
+The RTL is shorter than the plan, because the descriptor check moved to the
+register port (W x S and the drop causes are computed when ``DESC_DATA2`` is
+written and stored with the descriptor) and the SIMD choice finishes inside
+the LDS loop. The following table gives the pipeline as built, with the same
+edge numbering.
+
+======== ============================== =========================================
+Edge     Unit                           Step
+======== ============================== =========================================
+0        wla_dispatch                   Dispatch captured in the input register
+1        wla_dispatch                   Head register loaded, descriptor read
+2        wla_dispatch, wla_select       Descriptor fields registered,
+                                        ``eligible_q`` computed for them
+3        wla_lds_alloc                  Legal start vector registered
+4        wla_lds_alloc                  First fit picked, end of range added
+5        wla_lds_alloc, wla_extent,     Commit (bitmap, tag, live counter,
+         wla_select                     extent), assignment register loaded
+6        wla_wg_queue                   Partition input register
+7        wla_vgpr_alloc                 Search sizes registered, search cycle 1
+8        wla_vgpr_alloc                 ``start_legal_q`` registered, admission
+9        wla_launch                     Bitmaps updated, ``lnc_valid`` registered
+======== ============================== =========================================
+
+The bench measures 9 cycles from the accepting edge to the edge that
+registers ``lnc_valid`` (7 for a workgroup without LDS, which commits at edge
+3), against the limit of 14 (bench run ``+test=workload``).
 
 4. Throughput
 =============
@@ -322,6 +349,12 @@ Core at 46% utilization 19,863 um2    9,137 um2 / 0.46
 Outline                 200 x 100 um  Height sqrt(19,863 / 2) = 99.7 um
 ======================= ============= =========================================
 
+The first synthesis (run ``synth-1``) gave 14,130 cells of 1,744 um2 at
+G = 16. With the SRAMs that is 8,240 um2, and at 46% the core is 189.216 x
+94.5 um (46.1%, 350 rows), inside a die of 191.376 x 96.66 um. The outline
+is therefore smaller than planned while keeping the planned utilization and
+aspect ratio.
+
 The macros leave about 13,500 um2, of which the standard cells fill about 20%.
 The rest is kept for the tracks that the 512-bit buses and the prefix trees of
 the bitmap search need.
@@ -405,6 +438,12 @@ is set by the 46.8 um descriptor SRAM and its halos. The top's content,
 about 8% of the band, because the width of the strip comes from the
 partitions. The assignment register of each partition sits above that
 partition.
+
+As built, the strip is 780.192 x 159.3 um: four partitions of 191.376 um
+with channels of 4.32 um and margins of 0.864 um, and heights of 1.08 um
+(margin), 5.4 um (buffer band), 96.66 um (partitions), 55.08 um (north band)
+and 1.08 um (margin). The partition pitch of 195.696 um is a multiple of
+0.432 um, so every copy's pins fall on the top's M5 tracks.
 
 The band below the partitions holds one buffer for every SIMD-side pin, 2,788
 buffers of 0.073 um2 (``BUFx2``), which fill about 5% of it. Each top-level
