@@ -138,14 +138,15 @@ pictures: $(SIMD)/3_place.odb $(TOP)/3_place.odb
 # ----------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------
-# Bench and mutants first, then both netlists, the partition's placement
-# with its floorplan check, and the early sign-off of both levels. Every
-# step runs even after a failure, so one run shows all that failed.
+# Model and four-state checks, then bench, coverage and mutants at both
+# levels, then both netlists, the partition's placement with its floorplan
+# check, and the early sign-off of both levels. Every step runs even after a
+# failure, so one run shows all that failed.
 ci:
 	@failed=""; \
 	$(MAKE) model-check xcheck || failed="$$failed model-xcheck"; \
-	$(SIGNOFF) run signoff/wla_top.toml --only lock,design,bench,mutants || failed="$$failed top-bench"; \
-	$(SIGNOFF) run signoff/wla_simd.toml --only lock,design,bench,mutants || failed="$$failed simd-bench"; \
+	$(SIGNOFF) run signoff/wla_top.toml --only lock,design,bench,coverage,mutants || failed="$$failed top-bench"; \
+	$(SIGNOFF) run signoff/wla_simd.toml --only lock,design,bench,coverage,mutants || failed="$$failed simd-bench"; \
 	$(MAKE) simd-synth top-synth || failed="$$failed synth"; \
 	$(MAKE) simd-place || failed="$$failed simd-place"; \
 	$(MAKE) check-floorplan check-floorplan-cases || failed="$$failed check-floorplan"; \

@@ -277,8 +277,11 @@ Core reset during DESC_COMMIT   The descriptor is written in full, once or
 Core reset during a count       The write clears the register, either before
 clear                           or after the reset (which clears it too).
 CSR reset during any access     The access is abandoned and ``csr_ack`` stays
-                                low. A DESC_COMMIT in progress either writes
-                                the descriptor in full or not at all.
+                                low. A write that the core has already made
+                                stands, and one it has not yet seen is not
+                                made, so a DESC_COMMIT either writes the
+                                descriptor in full or not at all, and a clear
+                                either takes effect or does not.
 =============================== ==============================================
 
 5.5 Descriptor write against dispatch read
@@ -312,8 +315,9 @@ partition's ``ret_`` port. A search already in progress may not see it.
 --------
 
 Every workgroup that is not dropped takes a tag from 0 to 63, the lowest one
-that was free in the cycle before its commit. The tag is free again when the workgroup's last wave has retired and its
-LDS has been released. At most 64 workgroups are in flight.
+that was free in the cycle before its commit. The tag is free again when the
+workgroup's last wave has retired and its LDS has been released, in the same
+cycle as the LDS (section 6.1). At most 64 workgroups are in flight.
 
 6.3 SIMD selection
 ------------------
@@ -333,7 +337,10 @@ wave slots. A partition admits a workgroup when its free slots, less the waves
 already admitted and not yet allocated, are at least W, and its largest free
 run, less the segments owed to those waves, is at least W x S. Both figures are
 published to the top as ``avail_slots`` and ``avail_run``. Because the top
-checks the same figures, every assignment is admitted on arrival.
+checks the same figures, every assignment is admitted on arrival. A partition
+holds at most two admitted workgroups that still have waves to allocate, and
+while it holds two it publishes 0 for both figures. Both figures also read 0
+for the first four cycles after the partition leaves reset.
 
 Each wave of an admitted workgroup then takes, in wave order, the lowest free
 slot and the lowest base s at which segments s to s + S - 1 are free. The

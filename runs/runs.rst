@@ -10,7 +10,8 @@ Archway-WLA Runs
 1. Runs
 =======
 
-Each run below was made by the Makefile from the commit given. Slack is
+Each run below was made by the Makefile. The bench's mutant runs are
+recorded in the record Mutant Survivors Answered (run ``mutants-1``). Slack is
 setup at the SS corner (0.63 V, 100 C) with 5% derates and 35 ps of
 uncertainty, and hold at the FF corner. Area is standard-cell area without
 fill, taps and macros. A dash means the stage does not give the figure.

@@ -760,9 +760,9 @@ module wla_tb;
         core_rst_n = 1'b1;
     endtask
 
-    task automatic csr_reset(input int cycles);
+    task automatic csr_reset(input int cycles, input real delay_ns = 1.3);
         @(posedge csr_clk);
-        #(1.3);
+        #(delay_ns);
         csr_rst_n = 1'b0;
         disp_enabled = 1'b0;
         disp_off_cycle = cycle;
@@ -1319,6 +1319,8 @@ module wla_tb;
     task automatic test_limits();
         int blocker;
         int head;
+        int long_group;
+        int launched_before;
         int accepted_before;
         int quiet;
         logic [31:0] status;
@@ -1415,7 +1417,35 @@ module wla_tb;
         register_run(9, 9);
         register_run(40, 16);
         register_run(47, 4);
+
+        // odd runs clear of the edges of chunks 0 and 2
+        for (int run = 1; run <= 13; run += 2) begin
+            register_run((16 - run) / 2, run);
+            register_run(32 + (16 - run) / 2, run);
+        end
+
+        // one admitted workgroup still allocating leaves its SIMD eligible
+        write_desc(32, make_desc(16, 1, 0, 2, 1, 48'h0000_0a20_0000, 12'h120));
+        set_retire(1'b0, 10, 40);
+        send(32, $urandom, -1, -1, long_group);
+        for (int index = 1; index < SIMDS; index++) begin
+            send_desc(0);
+        end
+        while (grp_launched[long_group] < 3) begin
+            @(negedge core_clk);
+        end
+        send(0, $urandom, -1, -1, head);
+        launched_before = grp_launched[long_group];
+        drain(4000, 1'b0);
+        if (launched_before > 12) begin
+            fail($sformatf("%0d of 16 waves already launched when the next workgroup came", launched_before));
+        end
+        if (grp_simd[head] != grp_simd[long_group]) begin
+            fail($sformatf("workgroup next in rotation for simd%0d, which held one allocating workgroup, went to simd%0d",
+                           grp_simd[long_group], grp_simd[head]));
+        end
         set_retire(1'b1, 10, 40);
+        drain(4000, 1'b1);
 
         // LDS: 200 granules held, 100 more must wait and then take base 0
         set_retire(1'b0, 10, 40);
@@ -1668,6 +1698,26 @@ module wla_tb;
             u_csr.expect_read(REG_DROP_COUNT, 32'hffff_ffff, 32'(expect_drop_count),
                               $sformatf("DROP_COUNT right after a register-port reset %0d cycles into a read", offset));
         end
+        enable_dispatch();
+
+        // a count clear abandoned before the core can have seen it
+        send_desc(1);
+        check_drop_registers("before a count clear cut by a register-port reset");
+        repeat (4) @(posedge csr_clk);
+        fork
+            u_csr.access(1'b1, REG_DROP_COUNT, 32'h0, value, done);
+            begin
+                while (csr_req !== 1'b1) begin
+                    @(posedge csr_clk);
+                end
+                csr_reset(3, 0.3);
+            end
+        join
+        if (done) begin
+            fail("DROP_COUNT clear completed across a register-port reset");
+        end
+        u_csr.expect_read(REG_DROP_COUNT, 32'hffff_ffff, 32'(expect_drop_count),
+                          "DROP_COUNT after a clear abandoned in its first register-port cycle");
         enable_dispatch();
 
         // either version of descriptor 0, whole

@@ -35,7 +35,8 @@ measured result and the run that gave it (runs are recorded in `runs/`).
 | Partition outline | about 2:1 | 191.376 x 96.66 um | `simd-place-2` |
 | Channels between partitions | at most 10 um | 4.32 um | `top-place-1` |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `synth-1` |
-| Mutants caught (all, control) | 85%, 70% | top 93%, 90%; partition 93%, 95% | CI, `signoff --only mutants` |
+| Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | `mutants-1` |
+| Coverage, lines and branches | 90% | 100% at both levels | `mutants-1` |
 | Setup, hold, IR drop, DRC, LVS, power | every check of `signoff` | not run on a whole layout yet | |
 
 ## Tools
@@ -50,11 +51,11 @@ files in place and copies none of them.
 
     make ci
 
-This is what CI runs (`.ci/run`): the bench and mutants at both levels through
-`signoff`, synthesis of both levels, the partition's flow through placement
-with the floorplan and scan check (and its bad inputs, each of which must
-fail), and the early sign-off of both levels. It takes about 18 minutes on
-four cores.
+This is what CI runs (`.ci/run`): the model self-tests, the four-state check,
+the bench, coverage and mutants at both levels through `signoff`, synthesis of
+both levels, the partition's flow through placement with the floorplan and
+scan check (and its bad inputs, each of which must fail), and the early
+sign-off of both levels. It takes about 25 minutes on four cores.
 
 ## Layout of the repository
 
