@@ -41,8 +41,8 @@ module wla_tb;
     real  core_period_ns;
     logic core_clk   = 1'b0;
     logic csr_clk    = 1'b0;
-    logic core_rst_n = 1'b0;
-    logic csr_rst_n  = 1'b0;
+    logic core_rst_n = 1'b1;
+    logic csr_rst_n  = 1'b1;
     int   cycle      = 0;
 
     initial begin
@@ -1896,7 +1896,10 @@ module wla_tb;
         void'($urandom(seed));
         $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
 
-        // both resets released in the same order as after power-up
+        // Both resets fall just after time 0, before the first clock edge, so
+        // that asynchronous resets see a falling edge from any start state,
+        // and are released in the same order as after power-up
+        #(0.1);
         core_rst_n = 1'b0;
         csr_rst_n  = 1'b0;
         repeat (4) @(negedge csr_clk);
