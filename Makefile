@@ -32,6 +32,7 @@ FLOW_LIB    := $(wildcard flow/lib/*.tcl)
 .PHONY: all synth floorplan place views \
         simd-synth simd-floorplan simd-place simd-views \
         top-synth top-floorplan top-place \
+        simd-cts simd-route simd-final top-cts top-route top-final \
         check-floorplan check-floorplan-cases bench model-check xcheck \
         scan-check pictures ci signoff clean
 .DELETE_ON_ERROR:
@@ -54,6 +55,12 @@ simd-views:     $(SIMD_VIEWS)
 top-synth:      $(TOP)/1_synth.v
 top-floorplan:  $(TOP)/2_floorplan.odb
 top-place:      $(TOP)/3_place.odb
+simd-cts:       $(SIMD)/4_cts.odb
+simd-route:     $(SIMD)/5_route.odb
+simd-final:     $(SIMD)/6_final.gds
+top-cts:        $(TOP)/4_cts.odb
+top-route:      $(TOP)/5_route.odb
+top-final:      $(TOP)/6_final.gds
 
 build/%/1_synth.v: designs/%.json flow/synth.tcl $(RTL)
 	@mkdir -p build/$*/logs
@@ -76,6 +83,26 @@ build/%/3_place.odb: build/%/3_1_global_place.odb flow/place.tcl flow/%/setup.tc
 	    || { tail -25 build/$*/logs/3_place.log; exit 1; }
 	@grep -h "FLW-004[123]" build/$*/logs/3_place.log
 	LEVEL=$* STAGE=3_place $(PICTURE) flow/picture.tcl > build/$*/logs/3_place_picture.log 2>&1
+
+# Clock tree, routing and the final database, netlist, parasitics and GDS
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/%/clock.tcl $(FLOW_LIB)
+	LEVEL=$* $(OPENROAD) flow/cts.tcl > build/$*/logs/4_cts.log 2>&1 \
+	    || { grep -E "ERROR|Error" build/$*/logs/4_cts.log; exit 1; }
+	@grep -h "FLW-006[34]" build/$*/logs/4_cts.log
+	LEVEL=$* STAGE=4_cts $(PICTURE) flow/picture.tcl > build/$*/logs/4_cts_picture.log 2>&1
+
+build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl $(FLOW_LIB)
+	LEVEL=$* $(OPENROAD) flow/route.tcl > build/$*/logs/5_route.log 2>&1 \
+	    || { grep -E "ERROR|Error" build/$*/logs/5_route.log; exit 1; }
+	@grep -h "FLW-006[347]\|GRT-0018" build/$*/logs/5_route.log
+	LEVEL=$* STAGE=5_route $(PICTURE) flow/picture.tcl > build/$*/logs/5_route_picture.log 2>&1
+
+build/%/6_final.odb build/%/6_final.v build/%/6_final.spef build/%/6_final.gds &: \
+        build/%/5_route.odb flow/finish.tcl $(FLOW_LIB)
+	LEVEL=$* $(OPENROAD) flow/finish.tcl > build/$*/logs/6_final.log 2>&1 \
+	    || { grep -E "ERROR|Error" build/$*/logs/6_final.log; exit 1; }
+	@grep -h "FLW-006[348]" build/$*/logs/6_final.log
+	LEVEL=$* STAGE=6_final $(PICTURE) flow/picture.tcl > build/$*/logs/6_final_picture.log 2>&1
 
 # One corner a session, so no model takes another corner's delays
 VIEW_INPUTS := $(SIMD)/3_place.odb flow/views.tcl flow/wla_simd/setup.tcl $(FLOW_LIB)
@@ -163,7 +190,7 @@ ci:
 # when anything did.
 signoff:
 	status=0; \
-	$(MAKE) simd-views top-place || status=1; \
+	$(MAKE) simd-final simd-views top-final || status=1; \
 	$(SIGNOFF) run signoff/wla_simd.toml || status=1; \
 	$(SIGNOFF) run signoff/wla_top.toml || status=1; \
 	exit $$status

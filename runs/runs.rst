@@ -69,3 +69,13 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - \-
      - 3,536
      - Top placement
+   * - simd-route-1
+     - wla_simd
+     - GDS (trial), whole sign-off run
+     - +0.114
+     - 0
+     - +0.004
+     - 0
+     - 10,502 (sign-off router check)
+     - 2,378
+     - Partition to GDS, Trial

@@ -1,0 +1,72 @@
+# ======================================================================
+# cts.tcl
+# Clock tree, timing repair at both corners and legalization
+# ======================================================================
+source flow/lib/stage.tcl
+source flow/lib/backend.tcl
+
+# ----------------------------------------------------------------------
+# Database and constraints
+# ----------------------------------------------------------------------
+load_views $backend_corners
+read_db $build_dir/3_place.odb
+read_constraints $sdc_file
+
+set_kit_rc
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+    -clock $min_clock_layer-$max_route_layer
+set_dont_use $kit_dont_use
+
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed
+# on M4 to M6. M5 (19 ohm/um) stands for the clock wires instead.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+source flow/$level/clock.tcl
+
+# The tree's buffers are legalized before repair reads their delays,
+# outside the level's keep-outs for clock buffers (in dbu)
+set keepouts {}
+foreach box $clock_keepouts {
+    lappend keepouts [odb::dbBlockage_create [ord::get_db_block] {*}$box]
+}
+detailed_placement
+foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now. The SDC is read again to take it.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+estimate_parasitics -placement
+report_backend_timing 4_cts_tree
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+repair_timing -setup -repair_tns 100
+
+# scan_en is left free during hold repair, so that the repair also sees
+# the shift mode, in which scan_en is 1 and opens every clock gate.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+estimate_parasitics -placement
+report_backend_timing 4_cts
+report_cell_count 4_cts
+report_utilization 4_cts
+save_stage 4_cts

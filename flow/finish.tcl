@@ -1,0 +1,87 @@
+# ======================================================================
+# finish.tcl
+# Filler, final database, netlist, parasitics and GDS
+# ======================================================================
+source flow/lib/stage.tcl
+source flow/lib/backend.tcl
+
+# ----------------------------------------------------------------------
+# Database and constraints
+# ----------------------------------------------------------------------
+load_views $backend_corners
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+
+# ----------------------------------------------------------------------
+# Filler
+# ----------------------------------------------------------------------
+# Plain filler closes every row, in each Vt, because a gap takes filler
+# of its neighbours' implant. Decap cells are left out, since their M1 can
+# break spacing to wires that are already routed.
+set fillers {}
+foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supplies
+
+# ----------------------------------------------------------------------
+# Database and netlist
+# ----------------------------------------------------------------------
+save_stage 6_final
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+write_def $build_dir/6_final.def
+
+# ----------------------------------------------------------------------
+# Parasitics and timing
+# ----------------------------------------------------------------------
+extract_routed $build_dir/6_final.spef
+report_backend_timing 6_final
+report_cell_count 6_final
+report_utilization 6_final
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+# KLayout reads the DEF with the platform's layer map and places the kit's
+# cells as instances of their own GDS. The technology file names the LEFs
+# relative to the DEF's folder, where it is written, since a LEF it cannot
+# find costs the vias with only a warning. The fakeram macros have no
+# GDS and stay empty cells.
+set lefs [list $kit_dir/lef/asap7_tech_1x_201209.lef]
+set gds_files {}
+foreach vt $vt_list {
+    lappend lefs $kit_dir/lef/asap7sc7p5t_28_[vt_tag $vt]_1x_220121a.lef
+    lappend gds_files $kit_dir/gds/asap7sc7p5t_28_[vt_tag $vt]_220121a.gds
+}
+foreach master $macro_masters {
+    lappend lefs [kit_macro_lef $master]
+}
+lappend lefs {*}$block_lefs
+if {[info exists block_gds]} {
+    lappend gds_files {*}$block_gds
+}
+
+set layout_tech $build_dir/6_final.lyt
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $kit_dir/KLayout/asap7.lyt --output $layout_tech \
+    --lef-files {*}$lefs --reference-dir $build_dir
+
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz -rd design_name=$design_name -rd in_def=$build_dir/6_final.def \
+    -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$build_dir/6_final.gds \
+    -rd tech_file=$layout_tech -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+utl::info FLW 68 "Wrote $build_dir/6_final.gds."

@@ -1,0 +1,100 @@
+# ======================================================================
+# route.tcl
+# Global route, repair on routed wires and detailed route
+# ======================================================================
+source flow/lib/stage.tcl
+source flow/lib/backend.tcl
+
+# ----------------------------------------------------------------------
+# Database and constraints
+# ----------------------------------------------------------------------
+load_views $backend_corners
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+
+set_kit_rc
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+    -clock $min_clock_layer-$max_route_layer
+set_dont_use $kit_dont_use
+
+# ----------------------------------------------------------------------
+# Layer adjustments
+# ----------------------------------------------------------------------
+# With no adjustment the partition used 17% of M2 and 5% of M5 overall,
+# but M2 was full in the dense clusters of the north and south bands and
+# M3 at the mouths of the staging channels. Half of M2 is held back so
+# that short connections move to M3 and M4, and little of the upper
+# layers, which have room for the longer ones.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2}
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $max_route_layer] getRoutingLevel]
+for {set routing_level 2} {$routing_level <= $top_level} {incr routing_level} {
+    set layer [[$tech findRoutingLayer $routing_level] getName]
+    set adjustment [expr {[dict exists $layer_adjustments $layer] ? [dict get $layer_adjustments $layer] : 0.1}]
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+# The stage stops if any overflow is left, and -verbose puts the usage of
+# each layer in the log.
+global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_backend_timing 5_1_global_route
+
+# ----------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------
+# Cells that repair adds or moves are legalized and their nets routed
+# again, inside one incremental round.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+
+# scan_en is free during hold repair, as in the clock tree stage
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_backend_timing 5_2_repair
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+# The router keeps to the layers that set_routing_layers gave. Its result
+# depends on its thread count, which the stage pins (NUM_CORES, 4 unless
+# set).
+set drc_report $build_dir/reports/5_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+set markers 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+
+# ----------------------------------------------------------------------
+# Database and reports
+# ----------------------------------------------------------------------
+# The database is written before extraction, which drops the router's
+# patches from the wires.
+if {$markers > 0} {
+    write_db $build_dir/5_route_markers.odb
+    utl::error FLW 66 "$markers routing markers left, see $drc_report."
+}
+utl::info FLW 67 "Detailed route left no markers."
+save_stage 5_route
+
+extract_routed $build_dir/5_route.spef
+report_backend_timing 5_route
+report_cell_count 5_route
+report_utilization 5_route

@@ -14,8 +14,11 @@ SRAM macros.
 ![Top level after placement: four partitions along the south edge, the top's logic and SRAMs in the north band](runs/wla_top_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size. The partition has been taken through a trial clock tree and detailed
-route. No level has a whole `signoff` run that passes yet.
+size. The partition has been taken to GDS once as a trial, and its first
+whole `signoff` run fails on routing and DRC markers that the router's own
+check did not show, two shapes missing from the GDS, and 1.87% of static IR
+drop on VSS against its 1.5% share (`simd-route-1`). The top has not been
+routed yet.
 
 ## Targets and results
 
@@ -26,6 +29,9 @@ measured result and the run that gave it (runs are recorded in `runs/`).
 |---|---|---|---|
 | Core clock, setup at SS, placed, partition | 1.111 ns, WNS >= -0.055 ns | WNS +0.239 ns, TNS 0 | `simd-place-2` |
 | Core clock, setup at SS, placed, top | 1.111 ns, WNS >= -0.055 ns | WNS +0.044 ns (-0.041 ns after trial route) | `top-place-1` |
+| Core clock, setup at SS, routed partition (trial) | slack >= 0 | +0.114 ns | `simd-route-1` |
+| Hold at FF, routed partition (trial) | slack >= 0 | +0.004 ns | `simd-route-1` |
+| Static IR drop, partition share | 1.5% | 1.87% on VSS (miss) | `simd-route-1` |
 | Launch latency, uncontended | at most 14 cycles | 9 cycles (7 without LDS) | bench `+test=workload` |
 | Wave issue, lane cycles per wave | 96 / G cycles a wave, G from 8 to 16 | 6 cycles a wave at G = 16 | bench `+test=workload` |
 | ID lanes G | 8 to 16 | 16 | bench `+test=workload` |
@@ -37,7 +43,8 @@ measured result and the run that gave it (runs are recorded in `runs/`).
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `synth-1` |
 | Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | `mutants-1` |
 | Coverage, lines and branches | 90% | 100% at both levels | `mutants-1` |
-| Setup, hold, IR drop, DRC, LVS, power | every check of `signoff` | not run on a whole layout yet | |
+| DRC, LVS, routing markers | none | partition: 7,823 DRC and 10,502 router markers, 2 shapes missing from the GDS (misses) | `simd-route-1` |
+| Top level routed and signed off | every check of `signoff` | not run yet | |
 
 ## Tools
 
