@@ -1,6 +1,6 @@
 # ======================================================================
 # finish.tcl
-# Filler, final database, netlist, parasitics and GDS
+# Hold repair, filler, final database, netlist and GDS
 # ======================================================================
 source flow/lib/stage.tcl
 source flow/lib/backend.tcl
@@ -12,6 +12,43 @@ load_views $backend_corners
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
+
+set_kit_rc
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+    -clock $min_clock_layer-$max_route_layer
+set_dont_use $kit_dont_use
+set_layer_adjustments $max_route_layer
+
+# ----------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------
+# Hold, slew and capacitance are judged on the route stage's extraction.
+# Where they miss, repair adds its buffers, and only the nets of new or
+# moved cells are routed again. The round runs here, on the saved
+# database, because extraction drops the router's patches from the wires
+# held in memory. Incremental global route in a fresh session reported
+# congestion in a trial, so it is allowed there and left to the detailed
+# router.
+foreach corner $backend_corners {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {[slack_ns FF min] < 0 || [slack_ns SS min] < 0 || $electrical > 0} {
+    report_backend_timing 6_1_before_repair
+    set before [placement_snapshot]
+    global_route -start_incremental
+
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    check_placement -verbose
+
+    unroute_changed $before
+    global_route -end_incremental -allow_congestion
+    route_detailed $build_dir/reports/6_final_drc.rpt
+}
 
 # ----------------------------------------------------------------------
 # Filler

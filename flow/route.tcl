@@ -18,22 +18,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer \
     -clock $min_clock_layer-$max_route_layer
 set_dont_use $kit_dont_use
 
-# ----------------------------------------------------------------------
-# Layer adjustments
-# ----------------------------------------------------------------------
-# With no adjustment the partition used 17% of M2 and 5% of M5 overall,
-# but M2 was full in the dense clusters of the north and south bands and
-# M3 at the mouths of the staging channels. Half of M2 is held back so
-# that short connections move to M3 and M4, and little of the upper
-# layers, which have room for the longer ones.
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2}
-set tech [ord::get_db_tech]
-set top_level [[$tech findLayer $max_route_layer] getRoutingLevel]
-for {set routing_level 2} {$routing_level <= $top_level} {incr routing_level} {
-    set layer [[$tech findRoutingLayer $routing_level] getName]
-    set adjustment [expr {[dict exists $layer_adjustments $layer] ? [dict get $layer_adjustments $layer] : 0.1}]
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_layer_adjustments $max_route_layer
 
 # ----------------------------------------------------------------------
 # Global route
@@ -50,7 +35,7 @@ report_backend_timing 5_1_global_route
 # Cells that repair adds or moves are legalized and their nets routed
 # again, inside one incremental round.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -repair_tns 100
 
 # scan_en is free during hold repair, as in the clock tree stage
@@ -72,26 +57,13 @@ report_backend_timing 5_2_repair
 # The router keeps to the layers that set_routing_layers gave. Its result
 # depends on its thread count, which the stage pins (NUM_CORES, 4 unless
 # set).
-set drc_report $build_dir/reports/5_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-
-set markers 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
+route_detailed $build_dir/reports/5_route_drc.rpt
 
 # ----------------------------------------------------------------------
 # Database and reports
 # ----------------------------------------------------------------------
 # The database is written before extraction, which drops the router's
 # patches from the wires.
-if {$markers > 0} {
-    write_db $build_dir/5_route_markers.odb
-    utl::error FLW 66 "$markers routing markers left, see $drc_report."
-}
-utl::info FLW 67 "Detailed route left no markers."
 save_stage 5_route
 
 extract_routed $build_dir/5_route.spef

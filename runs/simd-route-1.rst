@@ -59,3 +59,16 @@ coverage and mutants. The checks that failed and their causes:
 
 Not run: the top level past its clock tree, flat timing across the
 hierarchy, the scan shift simulation on the routed netlist.
+
+Second trial
+------------
+
+A later trial of the same stages, from an older copy of the placed partition,
+passed every sign-off check but ``record`` (28 passed): setup +0.074 ns,
+hold +0.014 ns, no DRC or router markers, static IR drop 1.497% against
+1.5%, clock-pin slew 58.5 ps against 60 ps. The fixes were saving the routed
+database before extraction, taking the clock tree's buffers out of the rows
+between the wave-table SRAMs, and hold margins given in ps. Two later edits
+to the route stage (a 10% slew and capacitance margin and shared procedures)
+were not rerun through the whole flow, and no run of ``make signoff`` from a
+clean checkout exists yet.

@@ -14,6 +14,11 @@ set backend_corners {SS FF}
 # timing of the top than in the partition alone.
 set hold_margin 15
 
+# Slew and capacitance are repaired to this margin (percent of the limit).
+# Two data pins that repair left just under the 320 ps slew limit on
+# global-route wires were up to 2% over it once extracted.
+set slew_margin 10
+
 # ----------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------
@@ -154,6 +159,42 @@ proc attach_macro_clocks {detached {lead 0}} {
             $pin_name [$nearest getName] [ord::dbu_to_microns $best_distance] [$branch_net getName]]
         incr index
     }
+}
+
+# ----------------------------------------------------------------------
+# Global-route capacity
+# ----------------------------------------------------------------------
+# With no adjustment the partition used 17% of M2 and 5% of M5 overall,
+# but M2 was full in the dense clusters of the north and south bands and
+# M3 at the mouths of the staging channels. Half of M2 is held back so
+# that short connections move to M3 and M4, and little of the upper
+# layers, which have room for the longer ones.
+proc set_layer_adjustments {top_layer} {
+    set adjustments {M2 0.5 M3 0.3 M4 0.2}
+    set tech [ord::get_db_tech]
+    set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+    for {set level 2} {$level <= $top_level} {incr level} {
+        set layer [[$tech findRoutingLayer $level] getName]
+        set adjustment [expr {[dict exists $adjustments $layer] ? [dict get $adjustments $layer] : 0.1}]
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Detailed route, stopping on any marker that the router leaves
+proc route_detailed {drc_report} {
+    detailed_route -output_drc $drc_report -verbose 1
+
+    set markers 0
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    if {$markers > 0} {
+        write_db [file rootname $drc_report]_markers.odb
+        utl::error FLW 66 "$markers routing markers left, see $drc_report."
+    }
+    utl::info FLW 67 "Detailed route left no markers."
 }
 
 # ----------------------------------------------------------------------
