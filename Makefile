@@ -33,7 +33,7 @@ SIMD_VIEWS  := $(SIMD)/views/wla_simd.lef $(SIMD)/views/wla_simd_slow.lib \
 RTL         := $(wildcard rtl/*/*.sv)
 FLOW_LIB    := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all synth floorplan place views \
+.PHONY: all synth floorplan place views bench-misses \
         simd-synth simd-floorplan simd-place simd-views \
         top-synth top-floorplan top-place \
         simd-cts simd-route simd-final top-cts top-route top-final \
@@ -157,6 +157,14 @@ model-check:
 	python3 -m model.selftest
 	python3 -m model.gen_cases --check
 
+# Bench runs listed as known misses must still fail as listed, and a list
+# naming a passing run must be refused
+bench-misses:
+	tests/misses/run.sh
+	@if tests/misses/run.sh tests/misses/broken.list; then \
+	    echo "bench-misses: a passing run was taken as a miss"; exit 1; \
+	fi
+
 # Four-state RTL simulation, then the same on a copy with a reset removed,
 # which must fail
 xcheck:
@@ -253,6 +261,7 @@ pictures: $(SIMD)/6_final.odb $(TOP)/6_final.odb
 ci:
 	@failed=""; \
 	$(MAKE) model-check xcheck || failed="$$failed model-xcheck"; \
+	$(MAKE) bench-misses || failed="$$failed bench-misses"; \
 	$(SIGNOFF) run signoff/wla_top.toml --only lock,design,bench,coverage,mutants || failed="$$failed top-bench"; \
 	$(SIGNOFF) run signoff/wla_simd.toml --only lock,design,bench,coverage,mutants || failed="$$failed simd-bench"; \
 	$(MAKE) simd-synth top-synth || failed="$$failed synth"; \

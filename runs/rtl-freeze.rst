@@ -69,9 +69,11 @@ wla_top     780.192 x 159.3      778.464 x 157.14     64.3%, partitions
 The bench passes all 11 runs at each level, with 100% of lines and branches
 covered and mutants caught at 29 of 30 (all) and 18 of 20 (control) in the
 top and 29 of 30 and 20 of 20 in the partition. The four survivors are listed
-with their reasons in the record Mutant Survivors Answered. Every case of the
-second plan review (findings R16 to R20 of the design review table) passed on
-this RTL without a change.
+with their reasons in the record Mutant Survivors Answered. Run ``mutants-2``
+shows that each of them changes only state inside the design, which no bench
+that passes the sign-off's design check can see, so they stay. Every case of
+the second plan review (findings R16 to R20 of the design review table) passed
+on this RTL without a change.
 
 One change is already known to be needed. The top's gate-level simulation in
 run ``top-route-1`` fails because the partition's RTL assertions fire before
@@ -96,3 +98,12 @@ modules             seed (``top-route-1``)     by the guards (partition 392 line
                                                levels). Top gate-level simulation passes 22
                                                of 22 runs (``top-route-2``)
 =================== ========================== ==============================================
+
+One change is known to be needed and is not yet made. The bench run
+``+test=junk_retire`` (record Survivors Rechecked, section 4) shows that a
+retire of an empty slot in the cycle before that slot's launch frees the new
+wave, against the Archway-WLA Interface Datasheet, section 7.5. The retire in
+``wla_wave_table`` is to be judged against the slot's state of the cycle in
+which it arrives, with that failing test as the reason. The change alters
+the partition's netlist, so it waits for the next build of both levels, and
+the run stays listed in ``tests/misses/list`` until then.

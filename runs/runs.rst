@@ -11,8 +11,9 @@ Archway-WLA Runs
 =======
 
 Each run below was made by the Makefile, except where its stage says
-otherwise. The bench's mutant runs are
-recorded in the record Mutant Survivors Answered (run ``mutants-1``). Slack is
+otherwise. The bench's mutant runs are recorded in the records Mutant
+Survivors Answered (run ``mutants-1``) and Survivors Rechecked (run
+``mutants-2``). Slack is
 setup at the SS corner (0.63 V, 100 C) with 5% derates and 35 ps of
 uncertainty, and hold at the FF corner. Area is standard-cell area without
 fill, taps and macros. A dash means the stage does not give the figure.

@@ -2030,6 +2030,38 @@ module wla_tb;
         end
     endtask
 
+    // Retires of empty slot 0 up to the cycle before its launch appears.
+    // Datasheet section 7.5 gives such a retire no effect, so the wave that
+    // then launches into slot 0 must stay resident until its own retire.
+    task automatic test_junk_retire();
+        int seq;
+        int other;
+
+        write_desc(0, make_desc(4, 2, 0, 5, 0, 48'h0000_0e00_0000, 12'h600));
+        enable_dispatch();
+        set_retire(1'b0, 10, 60);
+        settle(20);
+        fork
+            begin
+                while (!(lnc_valid[0] === 1'b1 && lnc_data[0][4:0] == 5'd0)) begin
+                    force_retire[0] = 1'b1;
+                    force_slot[0]   = 5'd0;
+                    @(negedge core_clk);
+                end
+                force_retire[0] = 1'b0;
+            end
+            send(0, $urandom, -1, -1, seq);
+        join
+        wait_cycles(100);
+
+        for (int index = 0; index < 4; index++) begin
+            send(0, $urandom, -1, -1, other);
+        end
+        wait_cycles(200);
+        set_retire(1'b1, 10, 60);
+        drain(4000, 1'b1);
+    endtask
+
     // Seeded random traffic, drops and credit behaviour
     task automatic test_random();
         load_random_pool(14, 12);
@@ -2120,6 +2152,7 @@ module wla_tb;
             "csr_reset":  test_csr_reset();
             "reg_reset":  test_reg_reset();
             "random":     test_random();
+            "junk_retire": test_junk_retire();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         audit();

@@ -55,8 +55,8 @@ power and the drop that follows from it.
 | Partition starting utilization | 46% | 46.1% | `rtl-freeze` |
 | Partition outline | about 2:1 | 191.376 x 96.66 um | `rtl-freeze` |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `simd-route-2`, `top-route-2` (B) |
-| Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | `mutants-1` |
-| Coverage, lines and branches | 90% | 100% at both levels | `mutants-1` |
+| Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | `mutants-2` |
+| Coverage, lines and branches | 90% | 100% at both levels | `mutants-2` |
 | DRC, LVS, routing markers | none | none at either level (top: the deck on 253 of 1,264 windows) | `simd-route-2`, `top-route-2` (B) |
 
 ## RTL freeze
@@ -81,10 +81,18 @@ files in place and copies none of them.
     make ci
 
 This is what CI runs (`.ci/run`): the model self-tests, the four-state check,
-the bench, coverage and mutants at both levels through `signoff`, synthesis of
+the listed bench misses (`make bench-misses`, below), the bench, coverage and
+mutants at both levels through `signoff`, synthesis of
 both levels, the partition's flow through placement with the floorplan and
 scan check (and its bad inputs, each of which must fail), and the early
 sign-off of both levels. It takes about 15 minutes.
+
+One bench run fails on revision A and is listed in `tests/misses/list` with
+its message and cause: `+test=junk_retire`, a retire of an empty slot in the
+cycle before that slot's launch, which frees the new wave (Archway-WLA
+Interface Datasheet, section 7.5). It stays out of the sign-off runs, which
+must all pass for the mutants check. `make bench-misses` runs every listed
+miss and fails when one passes or fails in another way.
 
     make signoff
 
@@ -113,7 +121,7 @@ from a clean checkout to its end is still to be made.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow: synthesis, floorplan, power grid, placement, clock tree, routing, per-level settings |
 | `scripts/` | The project's own checks: floorplan, flat timing, targets that `signoff` does not measure, ECO names |
-| `tests/` | Vectors, bad inputs for the floorplan check, the four-state check and the scan shift simulation |
+| `tests/` | Vectors, bad inputs for the floorplan check, the four-state check, the scan shift simulation and the listed bench misses |
 | `signoff/` | Sign-off configuration of each level, with the locked limits |
 | `doc/` | Specification, interface datasheet, integration notes, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
