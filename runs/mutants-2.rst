@@ -123,22 +123,24 @@ macro probes. Gate-level simulation was not run with the probes.
 =======================
 
 A scratch scenario written while the survivors were traced found a defect in
-the partition. A retire of an empty slot, sent in the cycle just before that
-slot's launch appears on the launch port, is accepted. The partition then
+the partition. A retire of an empty slot, driven in the cycle before that
+slot's launch appears on the launch port or in the launch's own cycle, is
+accepted. The partition then
 frees the new wave's slot and segments, and the next workgroup is launched
 into the same slot while the first wave is still resident. The Archway-WLA
 Interface Datasheet, section 7.5, gives such a retire no effect.
 
 The cause is in ``wla_wave_table``. The retire is registered on entry and then
 judged against ``slot_used`` one cycle later, and ``wla_vgpr_alloc`` sets the
-slot's bit on the same edge on which ``lnc_valid_q`` rises. The bench's own
+slot's bit on the same edge on which ``lnc_valid_q`` rises, so both retires
+find the slot used. The bench's own
 empty-slot retires start at slot 31, while allocation takes the lowest free
 slot, so the eleven runs never meet the window.
 
 The scenario is now in the bench as ``+test=junk_retire``, outside the
 sign-off runs, since those must all pass for the mutants check. It retires
-slot 0 of SIMD 0 in every cycle until the launch into slot 0 shows, and fails
-on the frozen RTL:
+slot 0 of SIMD 0 in every cycle up to the launch into slot 0, and fails on
+the frozen RTL:
 
 ::
 

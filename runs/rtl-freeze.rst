@@ -101,9 +101,12 @@ modules             seed (``top-route-1``)     by the guards (partition 392 line
 
 One change is known to be needed and is not yet made. The bench run
 ``+test=junk_retire`` (record Survivors Rechecked, section 4) shows that a
-retire of an empty slot in the cycle before that slot's launch frees the new
-wave, against the Archway-WLA Interface Datasheet, section 7.5. The retire in
-``wla_wave_table`` is to be judged against the slot's state of the cycle in
-which it arrives, with that failing test as the reason. The change alters
-the partition's netlist, so it waits for the next build of both levels, and
-the run stays listed in ``tests/misses/list`` until then.
+retire of an empty slot in the cycle before that slot's launch, or in the
+launch's own cycle, frees the new wave, against the Archway-WLA Interface
+Datasheet, section 7.5. ``wla_wave_table`` is to register a retire only for a
+slot that is used and not being launched in the retire's cycle, that is
+``ret_valid & slot_used[ret_slot] & ~(lnc_valid && write_slot == ret_slot)``,
+with that failing test as the reason. On a scratch copy of the RTL this
+change passed ``+test=junk_retire`` and all eleven runs of the bench. It
+alters the partition's netlist, so it waits for the next build of both
+levels, and the run stays listed in ``tests/misses/list`` until then.

@@ -2030,9 +2030,9 @@ module wla_tb;
         end
     endtask
 
-    // Retires of empty slot 0 up to the cycle before its launch appears.
-    // Datasheet section 7.5 gives such a retire no effect, so the wave that
-    // then launches into slot 0 must stay resident until its own retire.
+    // Retires of empty slot 0 in every cycle up to its launch cycle. Datasheet
+    // section 7.5 gives such a retire no effect, so the wave launched into
+    // slot 0 must stay resident until its own retire.
     task automatic test_junk_retire();
         int seq;
         int other;

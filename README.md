@@ -89,8 +89,8 @@ sign-off of both levels. It takes about 15 minutes.
 
 One bench run fails on revision A and is listed in `tests/misses/list` with
 its message and cause: `+test=junk_retire`, a retire of an empty slot in the
-cycle before that slot's launch, which frees the new wave (Archway-WLA
-Interface Datasheet, section 7.5). It stays out of the sign-off runs, which
+cycle before that slot's launch or in the launch's own cycle, which frees the
+new wave (Archway-WLA Interface Datasheet, section 7.5). It stays out of the sign-off runs, which
 must all pass for the mutants check. `make bench-misses` runs every listed
 miss and fails when one passes or fails in another way.
 
