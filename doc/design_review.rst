@@ -143,11 +143,11 @@ the fix or the reason for none, and the bench run or flow run that covers it.
        buffered tree of their own from the clock port. Delay stages go ahead
        of whichever tree is early until the partitions' registers and the
        top's share one mean arrival (Archway-WLA Specification, section 12).
-       In run ``top-route-2`` flat timing passes at SS and FF, with the
-       partitions' registers 11 to 33 ps later than the top's at SS. The
-       balance stopped 14 ps apart at the clock tree stage, since one more
-       stage overshot by 15 ps, and SIMD 1's branch came out slowest once
-       routed, which leaves 0.9 ps of hold at FF into SIMD 1.
+       In run ``top-route-3`` flat timing passes at SS and FF, with the
+       partitions' registers 3 to 17 ps later than the top's at SS and 11 to
+       22 ps at FF. The balance stopped 14 ps apart at the clock tree stage,
+       since one more stage overshot by 15 ps. Hold at FF into SIMD 1 has
+       6.4 ps of margin (0.9 ps in run ``top-route-2``).
      - Top-level port budgets in sign-off, and the flat timing script across
        the hierarchy (``clock_arrival`` items)
    * - R12

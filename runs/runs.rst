@@ -121,3 +121,13 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 3,820
      - Partition Clock Tree, Grid, Repair
+   * - top-route-3
+     - wla_top
+     - GDS by make from the clock tree stage, whole sign-off run (SIGNOFF PASS with --record)
+     - +0.043
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 3,812
+     - Leaf Mending and Scan-Enable Repair

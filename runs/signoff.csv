@@ -16,3 +16,21 @@ wla_simd,synth_cells,14122
 wla_simd,timed_endpoints,13442
 wla_simd,wave_issue_lane_cycles,96
 wla_simd,wire_length_um,167555
+wla_top,bench_id_lanes,16
+wla_top,bench_launch_latency_cycles,9
+wla_top,bench_single_wave_cycles,13.07
+wla_top,bench_wave_cycles,6
+wla_top,cell_area_um2,3812
+wla_top,core_area_um2,122328
+wla_top,die_area_um2,124285
+wla_top,excepted_endpoints,1308
+wla_top,exceptions,8
+wla_top,hold_slack_ns,0.005259
+wla_top,max_delays_ns,5.111
+wla_top,period_ns,1.111
+wla_top,power_mw,186.515
+wla_top,setup_slack_ns,0.042612
+wla_top,synth_cells,23106
+wla_top,timed_endpoints,18404
+wla_top,wave_issue_lane_cycles,96
+wla_top,wire_length_um,293227

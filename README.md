@@ -13,17 +13,16 @@ SRAM macros.
 
 ![Top level after routing: four partitions along the south edge, the top's logic and SRAMs in the north band](runs/wla_top_final.png)
 
-**Status: not signed off.** The RTL is frozen (revision A, record
-`rtl-freeze`). Both levels have been built from their RTL to GDS and checked
-by whole `signoff` runs. The partition gives `SIGNOFF PASS` (`simd-route-2`,
-repeated on the RTL with its assertion guard). The top's latest run
-(`top-route-2`, B) gives `SIGNOFF FAIL`. Its slack check passed every corner
-and failed only on a pending row that no longer applied (now removed). Two
-checks stay open, one scan-enable pin over the slew limit and clock-pin slew
-at TT on three registers of one clock leaf, and the top's figures are
-recorded once they close.
-Flat timing of both levels passes at SS and FF. Every open item stands in
-`signoff/pending` with its figure and cause.
+**Status: both levels signed off on revision A, with one known functional
+defect.** The RTL is frozen (revision A, record `rtl-freeze`). Both levels
+have been built from their RTL to GDS and give `SIGNOFF PASS`: the partition
+in run `simd-route-2` and the top in run `top-route-3`, both recorded in
+`runs/signoff.csv`. Flat timing of the top with its four partitions passes at
+SS and FF, as do the project's other scripts, and `signoff/pending` is empty.
+The bench run `+test=junk_retire` fails on revision A (below, under Test): a
+retire of an empty slot in the cycle before that slot's launch, or in the
+launch's own cycle, frees the new wave. Its RTL change is named in the record
+`rtl-freeze` and needs a new build of both levels.
 
 ## Targets and results
 
@@ -37,27 +36,29 @@ power and the drop that follows from it.
 |---|---|---|---|
 | Core clock, setup at SS, partition | 1.111 ns, slack >= 0 | +0.072 ns | `simd-route-2` |
 | Hold at FF, partition | slack >= 0 | +0.015 ns | `simd-route-2` |
-| Core clock, setup at SS, top | 1.111 ns, slack >= 0 | +0.043 ns | `top-route-2` (B) |
-| Hold at FF, top | slack >= 0 | +0.011 ns | `top-route-2` (B) |
-| Flat timing, top with its partitions | slack >= 0 | setup +0.025 ns at SS, hold +0.001 ns at FF | `top-route-2` (B) |
-| Partition and top registers on one mean clock arrival (R11) | none given | partitions 11 to 33 ps later than the top at SS, 16 to 35 ps at FF | `top-route-2` (B) |
-| Slew, top | 320 ps | 339 ps on one scan-enable pin (miss) | `top-route-2` (B) |
-| Clock-pin slew, top | 60 ps | 67.0 ps at TT, 3 pins over (miss) | `top-route-2` (B) |
+| Core clock, setup at SS, top | 1.111 ns, slack >= 0 | +0.043 ns | `top-route-3` |
+| Hold at FF, top | slack >= 0 | +0.005 ns | `top-route-3` |
+| Flat timing, top with its partitions | slack >= 0 | setup +0.036 ns at SS, hold +0.005 ns at FF | `top-route-3` |
+| Partition and top registers on one mean clock arrival (R11) | none given | partitions 3 to 17 ps later than the top at SS, 11 to 22 ps at FF | `top-route-3` |
+| Slew, top | 320 ps | 270 ps | `top-route-3` |
+| Clock-pin slew, top | 60 ps | 34.1 ps at TT | `top-route-3` |
+| Clock insertion delay and skew, top | none given | 454 ps, 104 ps at SS | `top-route-3` |
 | Static IR drop, partition share | 1.5% | 1.497% | `simd-route-2` |
-| Static IR drop, top share | 1.5% | VDD 1.437%, VSS 1.344% | `top-route-2` (B) |
-| Static IR drop, both levels | 3% per rail | VDD 2.934%, VSS 2.755% | `simd-route-2`, `top-route-2` (B) |
-| Channels between partitions | at most 10 um | 4.32 um | `top-route-2` (B) |
+| Static IR drop, top share | 1.5% | VDD 1.437%, VSS 1.344% | `top-route-3` |
+| Static IR drop, both levels | 3% per rail | VDD 2.934%, VSS 2.755% | `simd-route-2`, `top-route-3` |
+| Channels between partitions | at most 10 um | 4.32 um | `top-route-3` |
+| Bench runs on the RTL | every run passes | 11 of 11 sign-off runs pass; `+test=junk_retire` fails (miss, listed) | `top-route-3`, `mutants-2` |
 | Launch latency, uncontended | at most 14 cycles | 9 cycles (7 without LDS) | bench `+test=workload` |
 | Wave issue, lane cycles per wave | 96 / G cycles a wave, G from 8 to 16 | 6 cycles a wave at G = 16 | bench `+test=workload` |
 | ID lanes G | 8 to 16 | 16 | bench `+test=workload` |
 | Partition cells | about 24,000 (estimate) | 14,122 synthesized, 19,582 placed | `rtl-freeze`, `simd-route-2` |
-| Top cells | about 15,000 (estimate) | 23,106 synthesized, 32,460 placed | `rtl-freeze`, `top-route-2` (B) |
+| Top cells | about 15,000 (estimate) | 23,106 synthesized, 32,344 placed | `rtl-freeze`, `top-route-3` |
 | Partition starting utilization | 46% | 46.1% | `rtl-freeze` |
 | Partition outline | about 2:1 | 191.376 x 96.66 um | `rtl-freeze` |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `simd-route-2`, `top-route-2` (B) |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `simd-route-2`, `top-route-3` |
 | Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | `mutants-2` |
 | Coverage, lines and branches | 90% | 100% at both levels | `mutants-2` |
-| DRC, LVS, routing markers | none | none at either level (top: the deck on 253 of 1,264 windows) | `simd-route-2`, `top-route-2` (B) |
+| DRC, LVS, routing markers | none | none at either level (top: the deck on 253 of 1,264 windows) | `simd-route-2`, `top-route-3` |
 
 ## RTL freeze
 
