@@ -131,3 +131,13 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 3,812
      - Leaf Mending and Scan-Enable Repair
+   * - clean-1
+     - both
+     - GDS of both levels by one ``make signoff`` from a clean checkout, both sign-off runs and the project's scripts (SIGNOFF PASS wla_simd; SIGNOFF FAIL wla_top on two stale pending rows)
+     - +0.072, +0.043
+     - 0
+     - +0.015, +0.005
+     - 0
+     - 0
+     - 2,413, 3,812
+     - Leaf Mending and Scan-Enable Repair, section 4

@@ -105,12 +105,40 @@ flops in 2,391 cycles.
 ============
 
 A clean clone of the same commit, with ``build/`` linked to an empty folder,
-ran ``make signoff`` from 19:07 on the machine's clock.
-The partition's netlist, databases and views, and the top's netlist and
+ran ``make signoff`` to its end in 272 minutes, beside the run above. The
+partition's netlist, databases and views, and the top's netlist and
 databases from synthesis to ``6_final.odb``, came out byte-identical to those
-above (GDS and SPEF differ only in their date lines). The partition's
-sign-off in that run gave ``SIGNOFF PASS wla_simd`` with the figures of
-``runs/signoff.csv``.
+above (GDS and SPEF differ only in their date lines). The following table
+gives each step of that run and its result.
+
+=============================== ==================================================
+Step                            Result
+=============================== ==================================================
+Partition to GDS, views, top    built, no stage failed
+Partition sign-off              ``SIGNOFF PASS wla_simd: 29 passed``, the figures
+                                of ``runs/signoff.csv``
+Top sign-off                    ``SIGNOFF FAIL wla_top: 27 passed; failed: clocks,
+                                electrical; open: record``
+Four-state check                pass, and fails on the copy without the credit
+                                reset
+Scan shift, routed netlists     pass, 2,376 and 12,182 flops
+Flat timing, SS and FF          pass, the figures of section 3
+Targets and ECO names           pass
+Damaged inputs                  each of the three scripts fails, as it must
+=============================== ==================================================
+
+The top's figures equal those of section 3. Its two failed checks failed
+only on their own pending rows, which that commit still held:
+
+::
+
+    clocks fail pending/* nothing fails under the pending row wla_top:clocks: remove the row
+    electrical fail pending/* nothing fails under the pending row wla_top:electrical: remove the row
+    record error run runs/signoff.csv has no row for wla_top: run once with --record, and commit it
+
+The rows were removed and the figures recorded from the run above, so a run
+of ``make signoff`` at the commit of this record meets no pending row. That
+has not been run again from a clean checkout.
 
 5. Open Items
 =============

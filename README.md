@@ -104,13 +104,13 @@ routed netlists, flat timing of the top with its four partitions at SS and
 FF (`scripts/flat_timing.tcl`), the targets that `signoff` does not measure
 (`scripts/check_targets.py`) and the ECO names of review item R6
 (`scripts/check_names.tcl`). Each script is also run on a damaged input that
-it must fail. It takes about four hours. Only `SIGNOFF PASS` at both levels
-with every script passing is sign-off. One run from a clean checkout
-reproduced the partition's figures at every stage and the top's through
-global routing, and was stopped there (record `top-route-1`, section 4). The
-top of run `top-route-2` was built stage by stage with the committed scripts
-at the Makefile's thread counts, not by one `make signoff`, so a whole run
-from a clean checkout to its end is still to be made.
+it must fail. It takes about four and a half hours. Only `SIGNOFF PASS` at
+both levels with every script passing is sign-off. One whole run from a clean
+checkout of the flow's present scripts built both levels byte-identical to
+runs `simd-route-2` and `top-route-3` (record `top-route-3`, section 4). Its
+top's sign-off failed only on two pending rows of that commit whose items
+its results had closed (clocks, electrical), with the record still open. The
+next commit removed those rows and recorded the top's figures.
 
 ## Layout of the repository
 
