@@ -250,6 +250,8 @@ check-names-broken:
 pictures: $(SIMD)/6_final.odb $(TOP)/6_final.odb
 	convert $(SIMD)/6_final.png -resize 900x runs/wla_simd_final.png
 	convert $(TOP)/6_final.png -resize 900x runs/wla_top_final.png
+	convert $(SIMD)/3_place_spares.png -resize 900x runs/wla_simd_spares.png
+	convert $(TOP)/3_place_spares.png -resize 900x runs/wla_top_spares.png
 
 # ----------------------------------------------------------------------
 # CI

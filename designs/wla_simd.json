@@ -63,7 +63,8 @@
       "+test=reg_reset",
       "+test=random",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=junk_retire"
     ]
   },
   "spec": "doc/spec.rst",

@@ -500,13 +500,6 @@ wave's slot and segments and sends ``done_`` for the wave to the top. A retire
 for a slot that holds no resident wave has no effect. The SIMD may retire
 waves in any order and one per cycle.
 
-Revision A does not meet this rule in two cycles. A retire of an empty slot
-in the cycle before that slot's launch is driven on ``lnc_``, or in the
-launch's own cycle, retires the wave being launched, so its slot and segments
-are freed while the SIMD holds it. A SIMD that retires only waves it has
-taken from the launch port never meets this case. The bench run ``+test=junk_retire`` shows it and is listed
-as a known miss until the RTL is corrected.
-
 7.6 Throughput and latency
 --------------------------
 

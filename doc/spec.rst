@@ -564,6 +564,19 @@ with the floorplan, and ECO flops join existing chains.
 The partition's supply pins are on M6, and the top's M7 straps over the whole
 strip reach them. The partition routes on M1 to M6 and the top on M1 to M7.
 
+Both grids have M1 and M2 rails on every row and vertical M5 straps, with
+horizontal M6 straps in the partition and vertical M7 straps over the whole
+strip at the top. The rails are only 18 nm wide, so a cell's drop grows
+quickly with its distance from the nearest M5 strap. The partition's M5 straps
+stand 5.4 um apart, and the top's 2.7 um apart, because rows that end at an
+SRAM's keep-out there lay up to 4.6 um from a strap and their clock buffers
+held the top's worst drop in run ``top-route-3``. An SRAM takes its supply
+through vias from the M5 straps that cross its M4 bars. The small SRAM
+types (``fakeram_32x46`` in the partition, ``fakeram7_64x28`` at the top) get
+straps of their own 1.08 um apart, since at the core pitch one strap of each
+net crossed a 6 um wave-table SRAM and its 1 mW held the partition's worst
+drop in run ``simd-route-2``.
+
 The static IR-drop limit of 3% a rail is shared as 1.5% for the partition and
 1.5% for the top, because the drops of the two levels add. A partition cell
 sees the top's drop down to the partition's M6 pins plus the drop in the
@@ -629,6 +642,18 @@ Ports                               Level     Input   Output  Derivation
                                                               boundary
 =================================== ========= ======= ======= ======================
 
+A port register that is clocked away from the mean arrival spends the
+difference out of its budget. The tree builder balances the gated subtrees
+against the free tree only roughly, so after the partition's tree is built
+its port registers are brought toward the mean of all its registers. A clock
+gate whose port registers are more than 10 ps early on average gets a delay
+stage ahead of its clock pin, which moves its whole subtree. A leaf of the
+free tree whose port registers are more than 10 ps late is fed from one buffer
+nearer the root, and an early one gets a delay stage. A second pass does the
+same leaf by leaf, below the gates too. In the clock tree stage of run
+``simd-route-3`` this took the port registers from 21.5 ps early and 35.5 ps
+late to 10.3 ps early and 6.5 ps late, on estimated wires at SS.
+
 The split of the SIMD-side budget holds only when the partition's registers and
 the top's registers share one mean clock arrival. The top's clock tree must
 therefore reach each partition's clock pin earlier than its own registers by the
@@ -679,8 +704,50 @@ Register          Module         Width ECO
 Synthesis keeps the module hierarchy and both registers by name. Without them
 the start candidates dissolve into the loop, and copying the fan-in of the
 changed register would bring about 3,000 cells of ``wla_vgpr_alloc`` (finding
-R6). Spare cells with tied inputs are placed at both levels after global
-placement.
+R6).
+
+13.1 Spare cells
+----------------
+
+Spare cells are placed at both levels after global placement, for a later
+metal-only change. They carry no function. Each group is one tie cell that
+holds every spare input low, ten gates and one scan flop, all in the first Vt
+of the flow (LVT). The following table gives the mix of a group.
+
+============ ===== =========================================================
+Cell         Count Use
+============ ===== =========================================================
+``NAND2x1``  2     Any function, with the inverters
+``NOR2x1``   2     Any function, with the inverters
+``INVx1``    2     Inversion, polarity of a mask bit
+``AOI22x1``  1     Two-input selection, inverted
+``OAI21x1``  1     Gated enable, inverted
+``XOR2x1``   1     Comparison of one bit
+``BUFx2``    1     Repeater or hold delay
+``SDFHx1``   1     Register or synchronizer stage
+``TIELOx1``  1     Ties the group's inputs
+============ ===== =========================================================
+
+The gates keep the dont_touch attribute, so that repair neither sizes nor
+removes them. The flop is clocked like any register of its domain, so that a
+change needs no new clock wiring, and it is on no scan chain until a change
+stitches it in. The following table gives where the groups lie.
+
+========= ====== ===== ======================================================
+Level     Groups Cells Placement
+========= ====== ===== ======================================================
+Partition 16     192   Six along ``wla_vgpr_alloc``, whose register loop the
+                       bank-group change touches, and ten on a grid of 5 x 2
+                       over the placed cells
+Top       16     192   Four along ``wla_select``, four along ``wla_csr`` (two
+                       clocked by ``csr_clk``), and eight on a grid of 4 x 2
+                       over the placed cells
+========= ====== ===== ======================================================
+
+A group along a module sits at the centroid of one of equal stripes of that
+module's cells, taken by x. Each level thus holds 160 gates and 16 flops, 176
+cells against the 150 that an ECO may add at one level.
+
 
 14. Late Changes
 ================

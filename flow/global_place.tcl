@@ -48,6 +48,14 @@ global_placement -timing_driven -density $place_density
 source flow/lib/scan.tcl
 scan_stitch_chains $scan_chains
 
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+# Placed after stitching, so they join no chain, and legalized with the
+# rest in the next stage
+source flow/lib/spares.tcl
+place_spare_cells $spare_groups $spare_mix
+
 # Stitching removes the tie cells and port buffers of scan_out, which the
 # timer and the resizer of this session still hold. Repair therefore runs
 # in a fresh session, from this database.

@@ -42,3 +42,13 @@ set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
                [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 save_image -area $area -width 2000 [file normalize $build_dir/$stage.png]
+
+# Spare cells, highlighted on a picture of their own after placement
+set spares [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] spare_*]]
+if {$stage eq "3_place" && $spares > 0} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    select -type Inst -name spare_* -highlight 0
+    save_image -area $area -width 2000 [file normalize $build_dir/${stage}_spares.png]
+}
+

@@ -97,16 +97,24 @@ modules             seed (``top-route-1``)     by the guards (partition 392 line
                                                Mutants caught unchanged (29 of 30 at both
                                                levels). Top gate-level simulation passes 22
                                                of 22 runs (``top-route-2``)
+Retire guard in     ``+test=junk_retire``      The partition registers a retire only for a
+``wla_wave_table``  failed on revision A       used slot that is not being launched in the
+(revision B)        (record Survivors          retire's own cycle. Partition synthesis 14,221
+                    Rechecked, section 4)      cells against 14,122. The run joins the
+                                               sign-off runs (12 at each level), all passing
+                                               with 100% of lines and branches covered.
+                                               Mutants caught: top 29 of 30 and 18 of 20,
+                                               partition 29 of 30 and 20 of 20
 =================== ========================== ==============================================
 
-One change is known to be needed and is not yet made. The bench run
-``+test=junk_retire`` (record Survivors Rechecked, section 4) shows that a
-retire of an empty slot in the cycle before that slot's launch, or in the
-launch's own cycle, frees the new wave, against the Archway-WLA Interface
-Datasheet, section 7.5. ``wla_wave_table`` is to register a retire only for a
-slot that is used and not being launched in the retire's cycle, that is
-``ret_valid & slot_used[ret_slot] & ~(lnc_valid && write_slot == ret_slot)``,
-with that failing test as the reason. On a scratch copy of the RTL this
-change passed ``+test=junk_retire`` and all eleven runs of the bench. It
-alters the partition's netlist, so it waits for the next build of both
-levels, and the run stays listed in ``tests/misses/list`` until then.
+The RTL with the retire guard is revision B, the base revision that ships
+and that both ECOs start from. The guard is
+``ret_valid & slot_used[ret_slot] & ~(lnc_valid && write_slot == ret_slot)``.
+On revision A the bench run ``+test=junk_retire`` failed with ``launch into
+resident slot``, and on revision B it passes. Its first form retired slot 0
+of SIMD 0 only, and the top's mutants then left alive the mutant that drops
+the launch term of the guard (``write_slot == ret_slot`` stuck at 0), which
+had been drawn in SIMD 2. The run now repeats the junk retires on each SIMD
+in turn, with workgroups of 4 x 9 segments so that each one takes the next
+empty SIMD, and it fails on that mutant and on revision A. The run is no
+longer listed in ``tests/misses/list``, which is empty.

@@ -306,9 +306,10 @@ proc next_stage {net} {
     return {}
 }
 
+# Spare flops have their inputs tied and sit on no chain
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

@@ -38,3 +38,8 @@ max = 16
 figure = "wave_issue_lane_cycles"
 value = "bench_wave_cycles * bench_id_lanes"
 max = 96
+
+# Outline at RTL freeze: 46% starting utilization at about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 18500

@@ -67,3 +67,9 @@ max = 16
 figure = "wave_issue_lane_cycles"
 value = "bench_wave_cycles * bench_id_lanes"
 max = 96
+
+# Outline at RTL freeze: four partitions in a row with their channels and
+# the north band
+[[goal]]
+figure = "die_area_um2"
+max = 124300

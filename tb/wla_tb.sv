@@ -2030,34 +2030,47 @@ module wla_tb;
         end
     endtask
 
-    // Retires of empty slot 0 in every cycle up to its launch cycle. Datasheet
-    // section 7.5 gives such a retire no effect, so the wave launched into
-    // slot 0 must stay resident until its own retire.
+    // Retires of empty slot 0 in every cycle up to its launch cycle, on each
+    // SIMD in turn. Datasheet section 7.5 gives such a retire no effect, so
+    // the wave launched into slot 0 must stay resident until its own retire.
     task automatic test_junk_retire();
-        int seq;
-        int other;
+        logic [SIMDS-1:0] used;
+        int               seq;
+        int               hit;
 
-        write_desc(0, make_desc(4, 2, 0, 5, 0, 48'h0000_0e00_0000, 12'h600));
+        // 4 x 9 segments is over half a SIMD, so each workgroup takes the
+        // next empty SIMD and launches its first wave into slot 0
+        write_desc(0, make_desc(4, 9, 0, 5, 0, 48'h0000_0e00_0000, 12'h600));
         enable_dispatch();
         set_retire(1'b0, 10, 60);
         settle(20);
-        fork
-            begin
-                while (!(lnc_valid[0] === 1'b1 && lnc_data[0][4:0] == 5'd0)) begin
-                    force_retire[0] = 1'b1;
-                    force_slot[0]   = 5'd0;
-                    @(negedge core_clk);
+        used = '0;
+        for (int round = 0; round < SIMDS; round++) begin
+            hit = -1;
+            fork
+                begin
+                    while (hit < 0) begin
+                        for (int simd = 0; simd < SIMDS; simd++) begin
+                            force_retire[simd] = !used[simd];
+                            force_slot[simd]   = 5'd0;
+                        end
+                        @(negedge core_clk);
+                        for (int simd = 0; simd < SIMDS; simd++) begin
+                            if (!used[simd] && lnc_valid[simd] === 1'b1 && lnc_data[simd][4:0] == 5'd0) begin
+                                hit = simd;
+                            end
+                        end
+                    end
+                    for (int simd = 0; simd < SIMDS; simd++) begin
+                        force_retire[simd] = 1'b0;
+                    end
                 end
-                force_retire[0] = 1'b0;
-            end
-            send(0, $urandom, -1, -1, seq);
-        join
-        wait_cycles(100);
-
-        for (int index = 0; index < 4; index++) begin
-            send(0, $urandom, -1, -1, other);
+                send(0, $urandom, -1, -1, seq);
+            join
+            used[hit] = 1'b1;
+            wait_cycles(100);
         end
-        wait_cycles(200);
+
         set_retire(1'b1, 10, 60);
         drain(4000, 1'b1);
     endtask

@@ -12,7 +12,9 @@ set backend_corners {SS FF}
 # the routed partition moved hold paths by up to 8 ps against global-route
 # wires, and hold inside the partition reads a few ps worse in flat
 # timing of the top than in the partition alone.
-set hold_margin 15
+if {![info exists hold_margin]} {
+    set hold_margin 15
+}
 
 # Slew and capacitance are repaired to this margin (percent of the limit).
 # Two data pins that repair left just under the 320 ps slew limit on
@@ -408,6 +410,200 @@ proc balance_block_clocks {top_net keep block_net block_pins insertion_ps root_n
         incr step
     }
     estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
+# Port register leaves
+# ----------------------------------------------------------------------
+# Port budgets count from the mean clock arrival of all registers, so a
+# register on a port path that is clocked far from that mean spends the
+# difference out of its budget. The tree builder balances the gated
+# subtrees against the free tree only roughly: in run simd-route-2 the
+# port registers of the drain and launch data sat up to 23 ps early and
+# the free leaves of the workgroup queue and reset register 29 ps late.
+
+# Clock pins of the flops on port paths, which ports reach or which
+# reach ports through logic alone. Scan ports are left out, because the
+# functional mode holds them.
+proc port_register_clock_pins {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match scan_* [get_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set clock_pins {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                        [get_fanin -to $outputs -startpoints_only -flat]] {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || [$db_pin getInst] eq "NULL"} {
+            continue
+        }
+        set inst [$db_pin getInst]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set clock_pins [$inst getName]/CLK [$inst findITerm CLK]
+    }
+    return $clock_pins
+}
+
+proc clock_pin_arrival {name} {
+    return [expr {[get_property [get_pins $name] arrival_max_rise]}]
+}
+
+# The clock gate that a clock pin hangs below, or NULL on the free tree
+proc clock_gate_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [input_net $inst]
+    }
+    return NULL
+}
+
+# One more buffer ahead of an instance's clock pin, beside it
+proc clock_pin_delay_stage {name master iterm} {
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set output [clock_buffer_at $name $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net]
+    $iterm disconnect
+    $iterm connect $output
+}
+
+# Clock pins of every flop that a clock reaches
+proc register_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+            && [[$inst findITerm CLK] getNet] ne "NULL"} {
+            lappend pins [$inst getName]/CLK
+        }
+    }
+    return $pins
+}
+
+# Offsets in ps of the port registers from the mean arrival of all
+# registers, as a dict from clock pin to offset. Logs their range.
+proc port_register_offsets {port_pins stage} {
+    set all_pins [register_clock_pins]
+    set mean [expr {[::tcl::mathop::+ {*}[lmap pin $all_pins {clock_pin_arrival $pin}]] / [llength $all_pins]}]
+    set offsets {}
+    dict for {name iterm} $port_pins {
+        dict set offsets $name [expr {[clock_pin_arrival $name] - $mean}]
+    }
+    set values [dict values $offsets]
+    utl::info FLW 86 [format "%s: %d port registers %.1f to %.1f ps from the mean of %d registers (%.0f ps)." \
+        $stage [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [llength $all_pins] $mean]
+    return $offsets
+}
+
+# Moves one leaf toward the mean: a delay stage ahead of its buffer when
+# early, its buffer fed from one buffer nearer the root when late. Returns
+# stage, raised or nothing.
+proc level_leaf {leaf offset tolerance_ps master name} {
+    if {$offset < -$tolerance_ps} {
+        clock_pin_delay_stage $name $master [$leaf findITerm A]
+        return stage
+    }
+    if {$offset > $tolerance_ps} {
+        set parent [[input_net $leaf] getFirstOutput]
+        if {$parent ne "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect [input_net [$parent getInst]]
+            return raised
+        }
+    }
+    return ""
+}
+
+# level_leaf on every leaf net of a dict from net name to the offsets of
+# its port registers. Delay stages are numbered from index. Returns the
+# stages added and the leaves raised.
+proc level_leaves {leaves tolerance_ps master index} {
+    set block [ord::get_db_block]
+    set stages 0
+    set raised 0
+    dict for {net_name values} $leaves {
+        set offset [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+        set leaf [[[$block findNet $net_name] getFirstOutput] getInst]
+        set name port_clock_delay_[expr {$index + $stages}]
+        switch [level_leaf $leaf $offset $tolerance_ps $master $name] {
+            stage  { incr stages }
+            raised { incr raised }
+        }
+    }
+    return [list $stages $raised]
+}
+
+# Brings the port registers toward the mean arrival of all registers, in
+# two passes. First, a clock gate whose port registers are early by more
+# than the tolerance on average gets a delay stage ahead of its clock pin,
+# which moves its whole subtree and keeps it balanced inside. On the free
+# tree, a leaf whose port registers are late by more than the tolerance
+# is fed from one buffer nearer the root, and an early one gets a delay
+# stage. The second pass does the same for every leaf, below the gates
+# too, against the new mean. Needs the propagated clock and estimated
+# parasitics.
+proc level_port_registers {tolerance_ps master} {
+    set block [ord::get_db_block]
+    set port_pins [port_register_clock_pins]
+
+    estimate_parasitics -placement
+    set offsets [port_register_offsets $port_pins before]
+    set gates {}
+    set leaves {}
+    dict for {name iterm} $port_pins {
+        set gate [clock_gate_above $iterm]
+        if {$gate ne "NULL"} {
+            dict lappend gates [$gate getName] [dict get $offsets $name]
+        } else {
+            dict lappend leaves [[$iterm getNet] getName] [dict get $offsets $name]
+        }
+    }
+
+    set stages 0
+    set raised 0
+    dict for {gate_name values} $gates {
+        set offset [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$offset < -$tolerance_ps} {
+            set gate [$block findInst $gate_name]
+            clock_pin_delay_stage port_clock_delay_$stages $master [$gate findITerm CLK]
+            incr stages
+        }
+    }
+    lassign [level_leaves $leaves $tolerance_ps $master $stages] added moved
+    incr stages $added
+    incr raised $moved
+
+    # Second pass, leaf by leaf below the gates too
+    estimate_parasitics -placement
+    set offsets [port_register_offsets $port_pins gates]
+    set leaves {}
+    dict for {name iterm} $port_pins {
+        dict lappend leaves [[$iterm getNet] getName] [dict get $offsets $name]
+    }
+    lassign [level_leaves $leaves $tolerance_ps $master $stages] added moved
+    incr stages $added
+    incr raised $moved
+
+    estimate_parasitics -placement
+    port_register_offsets $port_pins after
+    utl::info FLW 85 "Port registers: $stages delay stages, $raised leaves fed one stage earlier."
 }
 
 # Half-perimeter in um of points whose last two elements are x and y

@@ -24,6 +24,10 @@ set cluster_diameter  20
 # whole block takes 825.
 set sram_clock_lead   1
 
+# Port registers are brought within this much (ps) of the mean arrival of
+# all registers, about half a clock buffer's delay at SS
+set port_register_tolerance 10
+
 # ----------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------

@@ -31,9 +31,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAMs
 # ----------------------------------------------------------------------
 # Their supply pins are M4 bars across the whole macro. The core grid's
-# M5 straps run over them and drop onto every bar.
-define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
+# M5 straps run over the staging SRAMs and drop onto every bar.
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
     -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# A wave-table SRAM is 6 um wide, so one core strap of each net crossed it
+# and its 1 mW came through that strap's vias alone. With 10.5 mV, these
+# four SRAMs held the partition's worst drop (run simd-route-2). Their own
+# straps stand at a fifth of the core pitch.
+define_pdn_grid -name wave_sram -macro -cells fakeram_32x46 -voltage_domains CORE \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid wave_sram -layer M5 -width $m5_strap_width -spacing 0.072 \
+    -pitch $sram_strap_pitch -offset 0.3
+add_pdn_connect -grid wave_sram -layers {M4 M5}
+add_pdn_connect -grid wave_sram -layers {M5 M6}
 
 pdngen

@@ -84,6 +84,7 @@ set m5_strap_width  0.12
 set m5_strap_pitch  5.4
 set m6_strap_width  0.288
 set m6_strap_pitch  5.4
+set sram_strap_pitch 1.08
 
 # ----------------------------------------------------------------------
 # Placement
@@ -95,3 +96,14 @@ set m6_strap_pitch  5.4
 set tap_distance    25
 set place_density   0.62
 set timing_corners  {SS}
+
+# Spare cells, in groups of one tie cell, ten gates and a scan flop. Six
+# groups follow the register loop of wla_vgpr_alloc, which the bank-group
+# change touches, and ten lie on a grid over the rest. The 176 gates and
+# flops can build a change of the size of either ECO (Archway-WLA
+# Specification, section 13).
+set spare_mix {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 AOI22x1 OAI21x1 XOR2x1 BUFx2 SDFHx1}
+set spare_groups {
+    {u_vgpr_alloc 6     core_clk}
+    {*            {5 2} core_clk}
+}

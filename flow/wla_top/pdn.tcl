@@ -46,8 +46,18 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 # ----------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------
-define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
-    -halo [lrepeat 4 $macro_halo]
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_128x64} \
+    -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The extent SRAM is 6 um tall with seven bars a net, and held the top's
+# worst drop (10.1 mV in run top-route-3). Its own straps stand at the
+# partition's wave-table pitch.
+define_pdn_grid -name small_sram -macro -cells fakeram7_64x28 -voltage_domains CORE \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid small_sram -layer M5 -width $m5_strap_width -spacing 0.072 \
+    -pitch $sram_strap_pitch -offset 0.3
+add_pdn_connect -grid small_sram -layers {M4 M5}
+add_pdn_connect -grid small_sram -layers {M5 M6}
 
 pdngen

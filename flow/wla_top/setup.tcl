@@ -73,7 +73,12 @@ set min_clock_layer   M4
 # ----------------------------------------------------------------------
 set rail_pitch        0.54
 set m5_strap_width    0.12
-set m5_strap_pitch    5.4
+# Rows that end at an SRAM's keep-out lay up to 4.6 um from the last M5
+# strap, along rails only 18 nm wide, and the clock buffers there read
+# 8.6 mV of drop in run top-route-3. At 2.7 um no cell is more than
+# 1.35 um from a strap, and the straps take 5% of M5, which the top uses
+# for 2% of its routing.
+set m5_strap_pitch    2.7
 set m6_strap_width    0.288
 set m6_strap_pitch    5.4
 set m7_strap_width    0.544
@@ -81,6 +86,7 @@ set m7_strap_width    0.544
 # straps cross its M6 supply pins. At a 10.8 um pitch the drop to the
 # partitions read 1.74% at the floorplan, and 0.90% at 5.4 um.
 set m7_strap_pitch    5.4
+set sram_strap_pitch  1.08
 
 # ----------------------------------------------------------------------
 # Placement
@@ -92,12 +98,30 @@ set tap_distance      25
 set place_density     0.45
 set timing_corners    {SS}
 
+# Spare cells, in the partition's groups. Four follow wla_select and four
+# the register port, where the launch-disable change lands, two of them
+# clocked by csr_clk, and eight lie on a grid over the rest of the band.
+set spare_mix {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 AOI22x1 OAI21x1 XOR2x1 BUFx2 SDFHx1}
+set spare_groups {
+    {u_select 4     core_clk}
+    {u_csr    2     csr_clk}
+    {u_csr    2     core_clk}
+    {*        {4 2} core_clk}
+}
+
 # ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------
 # Hold is repaired one mode at a time with scan_en held, and slew and
 # capacitance with scan_en free (see repair_hold and repair_electrical)
 set repair_by_mode    1
+
+# Hold is repaired to a wider margin than in the partition. In run
+# top-route-3 the worst hold path at FF ran with no logic from the work
+# register of wla_dispatch to an assignment register of wla_select, whose
+# gated subtree is clocked 58 ps later, and kept 5.3 ps of the 15 ps it
+# was repaired to once extracted. The ECOs reroute nets beside such paths.
+set hold_margin       25
 
 # ----------------------------------------------------------------------
 # Finishing

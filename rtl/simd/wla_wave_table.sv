@@ -65,11 +65,13 @@ module wla_wave_table (
     logic        release_valid_q;
     logic [4:0]  release_slot_q;
 
+    // A retire counts only for a wave that the SIMD already holds, so the slot
+    // being launched in the retire's own cycle is not resident yet
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ret_valid_q <= 1'b0;
         end else begin
-            ret_valid_q <= ret_valid;
+            ret_valid_q <= ret_valid & slot_used[ret_slot] & ~(lnc_valid && write_slot == ret_slot);
         end
         ret_slot_q <= ret_slot;
     end

@@ -67,5 +67,8 @@ while IFS='|' read -r plusargs message reason; do
     count=$((count + 1))
 done < "$list"
 
-((count > 0)) || fail "no rows in $list"
-echo "MISSES: $count listed, each still failing as listed"
+if ((count == 0)); then
+    echo "MISSES: none listed"
+else
+    echo "MISSES: $count listed, each still failing as listed"
+fi

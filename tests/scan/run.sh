@@ -93,28 +93,33 @@ physical_models=$out_dir/physical_cells.v
 # ----------------------------------------------------------------------
 # Netlist under test
 # ----------------------------------------------------------------------
+# Spare flops (spare_*) have their inputs tied and sit on no chain
+count_scan_flops() {
+    { grep -E '^ *SDFH' "$1" || true; } | { grep -cvE '^ *SDFH[^ ]* +\\?spare_' || true; }
+}
+
 # The broken copy has the SI pin of its middle scan flop left open.
 if [[ $mode == broken ]]; then
     broken_netlist=$out_dir/$(basename "$netlist" .v)_broken.v
-    flops=$(grep -cE '^ *SDFH' "$netlist" || true)
+    flops=$(count_scan_flops "$netlist")
     [[ $flops -gt 0 ]] || fail "no scan flop in $netlist"
     target=$(( (flops + 1) / 2 ))
     echo "+ opening the SI pin of scan flop $target of $flops in $broken_netlist"
-    perl -pe 'if (/\.SI\(/ && ++$count == '"$target"') { s/\.SI\([^()]*\)/.SI()/ }' \
+    perl -pe 'if (/\.SI\((?!spare_)/ && ++$count == '"$target"') { s/\.SI\([^()]*\)/.SI()/ }' \
         "$netlist" > "$broken_netlist"
     cmp -s "$netlist" "$broken_netlist" && fail "the SI edit changed nothing"
     netlists[0]=$broken_netlist
 fi
 
 # Scan flops of the level, and of each partition that the top instantiates
-scan_flops=$(grep -cE '^ *SDFH' "${netlists[0]}" || true)
+scan_flops=$(count_scan_flops "${netlists[0]}")
 [[ $scan_flops -gt 0 ]] || fail "no scan flop in ${netlists[0]}"
 max_length=$scan_flops
 defines=()
 if [[ $level == wla_top ]]; then
     defines=(-DWLA_TOP_LEVEL)
     partitions=$(grep -cE '^ *wla_simd ' "${netlists[0]}" || true)
-    partition_flops=$(grep -cE '^ *SDFH' "$partition_netlist" || true)
+    partition_flops=$(count_scan_flops "$partition_netlist")
     echo "top: $scan_flops scan flops, $partitions partitions of $partition_flops"
     [[ $partitions -eq 4 ]] || fail "the top netlist has $partitions partitions, not 4"
     [[ $partition_flops -gt 0 ]] || fail "no scan flop in $partition_netlist"

@@ -88,12 +88,12 @@ both levels, the partition's flow through placement with the floorplan and
 scan check (and its bad inputs, each of which must fail), and the early
 sign-off of both levels. It takes about 15 minutes.
 
-One bench run fails on revision A and is listed in `tests/misses/list` with
-its message and cause: `+test=junk_retire`, a retire of an empty slot in the
-cycle before that slot's launch or in the launch's own cycle, which frees the
-new wave (Archway-WLA Interface Datasheet, section 7.5). It stays out of the sign-off runs, which
-must all pass for the mutants check. `make bench-misses` runs every listed
-miss and fails when one passes or fails in another way.
+A bench run that fails on the present RTL is listed in `tests/misses/list`
+with its message and cause, and stays out of the sign-off runs, which must all
+pass for the mutants check. `make bench-misses` runs every listed miss and
+fails when one passes or fails in another way, and it must refuse a list that
+names a passing run. The list is empty on revision B: `+test=junk_retire`,
+which failed on revision A, now passes and is one of the sign-off runs.
 
     make signoff
 
