@@ -20,6 +20,14 @@ review of the plan. The RTL already met R16 and R18, R19 is settled in the
 interface datasheet, R20 in the top's drop analysis, and R17 belongs to the
 launch-disable ECO.
 
+Findings R21 to R26 come from the review of the ECO design (Archway-WLA
+Specification, section 14.3). R21 and R22 are settled by a changed design, in
+which the partition holds a workgroup of 8 or more segments a wave until it
+fits, no pin is added, and the owed flag has its own register. R23 is settled by stating
+the lower rate, R24 and R25 by the ECO flow of the specification, and R26 in
+its test plan. Their runs are not built yet, and the reference model's
+self-test covers the admission rules.
+
 The following table gives each finding with its failing case, its severity,
 the fix or the reason for none, and the bench run or flow run that covers it.
 
@@ -264,10 +272,84 @@ the fix or the reason for none, and the bench run or flow run that covers it.
        partition's load, and adds both levels' drops against 3%.
      - Top sign-off (ir), ``scripts/check_targets.py`` (partition load and
        the sum of both levels)
+   * - R21
+     - Bank-group ECO as first designed. Three new partition pins
+       (``avail_groups``) change the frozen abstract and pin order. The top's
+       routed database places four instances of the base master, which
+       ``swapMaster`` will not exchange for a master with more terminals
+       (ODB-0045), and ``[frozen]`` ports, pins, netlist and placement would
+       fail at both levels without written exceptions.
+     - Medium
+     - No new pin. The partition holds a workgroup with S of 8 or more
+       without ``wg_admit`` until it owes nothing and has D wholly free
+       groups, which it counts itself, and the top selects on the base
+       figures. Abstract, pin order, constraints and the top's instances stay
+       as they are. A held workgroup waits at most until its SIMD drains.
+     - ECO bench case (admission), ``[frozen]`` ports, pins and pin order in
+       each ECO's sign-off, model self-test
+   * - R22
+     - Bank-group ECO. The owed-large term and the mask took S from the head
+       of ``wla_wg_queue``. If the head changed one edge before
+       ``owed_segs_q``, a SIMD free only at 10 to 31 that owes A (W = 1,
+       S = 9) would publish a run of 13 and admit B (W = 3, S = 4), and B's
+       third wave would find no run once A takes 16 to 24.
+     - Medium
+     - The flop ``owed_large_q``, set when a large workgroup's segments enter
+       ``owed_segs_q`` and cleared when it reaches 0, sets bit 6 of the owed
+       figure. The mask is decoded from the size fields that form the
+       legal-start vector in the same cycle.
+     - ECO bench case (B offered in every cycle while A is owed), check of
+       every snapshot while a large wave is owed, model self-test
+   * - R23
+     - Bank-group ECO. A partition takes a large workgroup only after a
+       snapshot shows nothing owed, so workgroups of S = 12 sent back to back
+       to one partition follow every 11 cycles for W = 1 and every 13 for
+       W = 2 (6.5 a wave), up to 15 with LDS, against 6 a wave in the plan's
+       rate table.
+     - Medium
+     - Rates stated in the specification (section 4.2) and the interface
+       datasheet (section 7.6): 2W + 9 cycles a workgroup, up to two more
+       with LDS, and full rate from W = 3. The base table is corrected to the
+       handshake's 10 cycles for single-wave workgroups without LDS.
+     - ``+test=workload`` on the ECO revision (S = 12, W = 1 to 3, with and
+       without LDS)
+   * - R24
+     - Both ECOs. The router moves neighbouring wires and clock trunks while
+       it routes ECO nets, and a FIXED wire type or ``dont_touch`` does not
+       stop it. A moved trunk can use up the 6.4 ps of FF hold margin into
+       SIMD 1 (R11).
+     - Medium
+     - The ECO script routes in a session read from the start DEF, with
+       every clock net held as special wiring except the leaves that gain a
+       flop, and splices the routed nets into the patched DEF.
+     - ``[frozen]`` ``clock_tree`` at both levels, flat timing on the ECO
+       revision (``clock_arrival`` items, FF hold into each partition)
+   * - R25
+     - One sign-off of the ECO revision from the base database would count
+       the cells of both top ECOs against one limit of 150, and the 1% bound
+       on moved cells came from the planned 24,000 partition cells (240),
+       where 1% of the 19,582 placed cells is 196.
+     - Low
+     - Each ECO has its own start database and a ``cells_added`` goal of 150,
+       with the launch-disable ECO first at the top. The bound on moved cells
+       is 1% of the start database's placed cells, and unchanged cells stay
+       LOCKED around detailed placement.
+     - ``[frozen]`` ``cells_added`` and ``cells_moved``, one configuration
+       for each ECO and level
+   * - R26
+     - Two ECO bench checks were stricter than Interface Datasheet section
+       5.6 (no workgroup at a newly fenced SIMD four cycles after the write,
+       none selected after ``csr_rst_n`` until the write). Base runs left the
+       mask at its reset value of 1111, so on the ECO revision they would
+       launch nothing.
+     - Low
+     - Checks worded after the interface datasheet. Every base run is
+       repeated on the ECO revision with ``LAUNCH_MASK`` written to 0 first.
+     - Launch-disable bench cases, base runs on the ECO netlists
 
 2. Later Reviews
 ================
 
 The designs of both ECOs (Archway-WLA Specification, section 14) change the
 architecture and get the same review before their scripts are written. Findings
-R5, R13 and R17 are inputs to those reviews.
+R5, R13 and R17 were inputs to that review, and R21 to R26 are its findings.

@@ -177,7 +177,8 @@ The descriptor is read when the workgroup reaches the head of the queue
 (section 5.5). Bits
 115:104 hold values that the block derives from ``waves`` and ``segments``
 when ``DESC_DATA2`` is written, and the values that software writes there are
-not used.
+not used. In the ECO revision the derived values take bits 116:104. A read of
+``DESC_DATA3`` returns the bits as written in either revision.
 
 4.2 Dropped dispatches
 ----------------------
@@ -197,7 +198,14 @@ Bit Cause            Rule
 2   no_segments      S = 0
 3   too_many_segs    W x S > 64
 4   too_many_gran    L > 256
+5   bank_group       S > 16, or S > 8 and W > 4 (ECO
+                     revision only)
 === ================ ======================================
+
+The ECO revision adds cause 5, because under the bank-group rule of section
+6.4 a SIMD holds no wave of more than 16 segments and at most four waves of 9
+to 16. For example, S = 10 and W = 6 passes causes 0 to 4 and is dropped
+with cause 5 alone.
 
 5. Register Port
 ================
@@ -242,6 +250,10 @@ Address Name          Access  Domain Reset    Description
 0x02    DESC_INDEX    RW      csr    0        Bits 5:0, descriptor to write
 0x03    DESC_COMMIT   WO      core   -        A write stores DESC_DATA0 to 7
                                               at DESC_INDEX. Reads 0.
+0x04    LAUNCH_MASK   RW      csr    0xF      ECO revision only. Bits 3:0
+                                              FENCE, bit K fences SIMD K
+                                              (section 5.6). Other bits read
+                                              0.
 0x08+k  DESC_DATAk    RW      csr    none     Descriptor bits 32k+31:32k,
                                               k = 0 to 7
 0x10    STATUS        RO      core   -        Bits 7:0 queued workgroups
@@ -251,10 +263,14 @@ Address Name          Access  Domain Reset    Description
 0x11    DROP_COUNT    RO/W    core   0        Bits 15:0 dropped workgroups,
                                               saturating. Any write clears it.
 0x12    DROP_CAUSE    RO/W1C  core   0        Bits 4:0 sticky causes of
-                                              section 4.2. Writing 1 clears.
+                                              section 4.2, bits 5:0 in the
+                                              ECO revision. Writing 1
+                                              clears.
 ======= ============= ======= ====== ======== =================================
 
-``DESC_DATAk`` has no reset, so it reads an unknown value until written.
+``DESC_DATAk`` has no reset, so it reads an unknown value until written. In
+the base revision address 0x04 reads 0 and ignores writes like any address
+not listed.
 
 5.3 Crossing into the core
 --------------------------
@@ -318,10 +334,17 @@ reads 0 only in a pause of the dispatch stream.
 --------------------------------------
 
 The ECO revision adds a 4-bit launch-disable mask to the register port, in the
-CSR domain, at an address that the ECO revision's register map gives. A set bit
-K fences SIMD K, which then receives no new workgroup. Workgroups already
+CSR domain, as ``FENCE`` in bits 3:0 of ``LAUNCH_MASK`` (address 0x04). A set
+bit K fences SIMD K, which then receives no new workgroup. Workgroups already
 assigned to it run on. Each bit crosses into the core as a static bit through
 its own synchronizer.
+
+A write of ``LAUNCH_MASK`` is acknowledged like a write of ``CTRL`` and takes
+effect in the selection from the fourth ``core_clk`` edge after ``csr_ack``
+rises for it. A workgroup accepted on the dispatch port after that edge is
+never assigned to a SIMD that the write fences, and a SIMD that the write
+opens can take the next workgroup that fits it. A workgroup accepted before
+that edge may still be assigned to a SIMD that the write fences.
 
 The mask and its four core-side synchronizers reset to 1111, every SIMD fenced.
 After ``csr_rst_n`` alone the core sees 1111 within three cycles, and queued
@@ -367,6 +390,11 @@ chooses by rotating priority, starting with the SIMD after the one chosen last
 (SIMD 0 after reset). An assignment stays outstanding until the partition
 admits it. A workgroup that no SIMD can take waits at the head of the queue.
 
+In the ECO revision a SIMD whose ``FENCE`` bit is seen set in the core
+(section 5.6) is never eligible. The check is otherwise unchanged, also for
+workgroups with S of 8 or more, which the partition may then hold (section
+6.4).
+
 6.4 Vector registers and wave slots
 -----------------------------------
 
@@ -385,6 +413,34 @@ slot and the lowest base s at which segments s to s + S - 1 are free. The
 search-and-update loop takes two cycles, so at most one wave is allocated
 every two cycles. Retired waves release their slots and segments in any order,
 and released segments merge with free neighbours.
+
+In the ECO revision a wave with S of 8 or more (a large wave) takes the
+lowest base s at which segments s to s + S - 1 are free and (s mod 16) + S is
+at most 16, so it never crosses a boundary of the 16-segment groups that
+start at segments 0, 16, 32 and 48 (bank-group rule). Waves with S below 8
+are placed as before.
+
+A partition of the ECO revision admits a workgroup of large waves only when
+it has no admitted wave left to allocate and at least D of its groups have
+all 16 segments free, with D = ceil(W / 2) for S = 8 and D = W for S from 9
+to 16. Until then it holds the assignment and raises no ``wg_admit``, and the
+top sends it no other workgroup. The check reads the partition's state one
+cycle late, so a segment released by a retire counts in it from 9 cycles
+after the retire is seen at ``ret_``. While a large wave is admitted and not
+yet allocated, the partition publishes ``avail_run`` = 0, so that no
+workgroup is selected for it. ``avail_slots`` is as in the base revision, and
+both figures read 0 while the partition holds two workgroups, admitted or
+held, and for the first four cycles after it leaves reset.
+
+Workgroups with S below 8 are still admitted on arrival, and every admitted
+wave is allocated without waiting for a retire. A held workgroup is always
+admitted in the end, because its partition gets no new work, every resident
+wave retires, and an empty SIMD has four free groups, which is at least every
+D. For example, a SIMD whose only free segments are 4 to 23 publishes
+``avail_run`` = 20, and the top sends it W = 2 and S = 10. The base revision
+admits the workgroup at once and places its waves at segments 4 and 14. The
+ECO revision holds it until two groups are wholly free, because only one wave
+of 10 fits in 4 to 23 under the rule.
 
 A retire and an allocation can meet on the same segments or slot only after
 the retire, because a segment or slot is allocated only while it is free. A
@@ -506,9 +562,12 @@ waves in any order and one per cycle.
 The ID generator computes G lane values a cycle. G is the parameter
 ``ID_LANES``, 16 in this revision, so a wave's 96 lane values take 96 / G = 6
 cycles and a partition sustains one wave every 6 cycles while the SIMD returns
-each credit in the cycle after the row that took it. From a dispatch accepted on edge 0 to the first
-``lnc_valid`` of its workgroup is at most 14 cycles when nothing else is in
-the block.
+each credit in the cycle after the row that took it. In the ECO revision a
+partition that owes a wave with S of 8 or more takes no new workgroup, so
+workgroups of W such waves sent back to back to one partition are admitted at
+most once every 2W + 9 cycles, and up to two cycles later when they take LDS.
+From a dispatch accepted on edge 0 to the first ``lnc_valid`` of its
+workgroup is at most 14 cycles when nothing else is in the block.
 
 8. Partition Ports Toward the Top
 =================================
@@ -549,7 +608,9 @@ Bits       Field      Description
 ``wg_admit`` leaves the partition from the same register stage as the
 ``avail_slots`` and ``avail_run`` values that already count the admitted
 workgroup. The top sends no new assignment to a partition between a
-``wg_valid`` and the matching ``wg_admit``.
+``wg_valid`` and the matching ``wg_admit``. In the ECO revision the
+``wg_admit`` of a workgroup with S of 8 or more can come any number of cycles
+after its ``wg_valid`` (section 6.4).
 
 9. Scan Ports
 =============

@@ -25,7 +25,7 @@ the base revision and the ECO revision, which adds the two late changes of
 section 14.
 
 Figures marked as planned are planning estimates. They will be replaced by
-measured figures from the testbench and the flow runs. Findings R1 to R19 are
+measured figures from the testbench and the flow runs. Findings R1 to R26 are
 those of the Archway-WLA Design Review.
 
 2. Units
@@ -192,6 +192,12 @@ Three parts of the top level bound the supply of workgroups of W waves.
 * With the queue empty, the bypass hands out one workgroup without LDS every
   cycle.
 
+A partition also takes at most one workgroup every 10 cycles, because the top
+keeps one assignment outstanding until ``wg_admit`` (section 6.3).
+``wg_admit`` leaves the partition five edges after the admission, and the
+next assignment is admitted five edges after that. This meets the demand when
+W is at least 2 at G = 16.
+
 The following table gives the resulting rate of each partition at G = 16.
 
 ===================================== ====================== ===================
@@ -201,9 +207,7 @@ W of 2 or more, with or without LDS   ID generator           One wave every 6
                                                              cycles
 W = 1 with LDS                        LDS loop               One wave every 12
                                                              cycles
-W = 1 without LDS, queue backed up    Queue SRAM port        One wave every 8
-                                                             cycles
-W = 1 without LDS, queue empty        ID generator           One wave every 6
+W = 1 without LDS                     Assignment handshake   One wave every 10
                                                              cycles
 ===================================== ====================== ===================
 
@@ -211,6 +215,31 @@ The sustained workload (``+test=workload``) measures the throughput figure with
 multi-wave workgroups and records the single-wave figures. Note that at most 64
 workgroups are in flight, one a tag, so single-wave workgroups can occupy at
 most half of the core's 128 wave slots.
+
+In the ECO revision a partition takes no workgroup while it owes a wave of 8
+or more segments (section 14.3.2), and this lowers the rate of such
+workgroups with one or two waves. A workgroup of W large waves is admitted
+at edge a and its last wave is placed at edge a + 2W. Four edges later
+``avail_run`` leaves the partition non-zero again. The top registers it,
+forms ``eligible_q`` and loads the assignment register in three more edges,
+and the partition admits the next workgroup two edges after that. Large
+workgroups sent back to back to one partition are therefore admitted every
+2W + 9 cycles, against the 10 cycles of the handshake (finding R23). A
+workgroup with LDS commits only in the update cycle of its LDS search, which
+adds up to two cycles. The following table gives the rate of large workgroups at G = 16.
+
+============== ==================== ==========================================
+Large W        Cycles a workgroup   Rate per partition
+============== ==================== ==========================================
+1              11, up to 13 with    One wave every 11 to 13 cycles (10 and 12
+               LDS                  in the base revision)
+2              13, up to 15 with    One wave every 6.5 to 7.5 cycles (6 in the
+               LDS                  base revision)
+3 or more      15 or more           ID generator, one wave every 6 cycles
+============== ==================== ==========================================
+
+A large workgroup that its partition holds for free groups waits further,
+for retires that no figure bounds.
 
 5. Memories
 ===========
@@ -688,9 +717,12 @@ together, and otherwise the leaf is split at the widest gap between them.
 13. ECO Provisions
 ==================
 
-An ECO adds at most 150 cells a level and moves under 1% of the placed cells,
-about 240 in the partition and 150 in the top (planned). New flops join existing
-clock leaves and scan chains. Two registers give the ECOs a few named nets to
+An ECO adds at most 150 cells a level and moves under 1% of the placed cells
+of its start database. The routed databases of revision A hold 19,582 placed
+cells in the partition (run ``simd-route-2``) and 32,344 in the top (run
+``top-route-3``), so the bound is about 196 and 323 cells. The final bound is
+taken from the base revision's routed database. New flops join existing clock
+leaves and scan chains. Two registers give the ECOs a few named nets to
 change, as the following table lists.
 
 ================= ============== ===== =========================================
@@ -748,7 +780,6 @@ A group along a module sits at the centroid of one of equal stripes of that
 module's cells, taken by x. Each level thus holds 160 gates and 16 flops, 176
 cells against the 150 that an ECO may add at one level.
 
-
 14. Late Changes
 ================
 
@@ -778,20 +809,22 @@ Over 16   0               0
 
 A workgroup with more waves than that, or with S over 16, can never run. The
 base check passes some of them (S = 10 and W = 6 gives W x S = 60), so the ECO
-revision drops them with an error count (finding R5). The largest free run no
-longer proves that admitted waves fit, so the ECO revision needs a different
-admission figure and published resources. The ECO's design states where the
-drop check sits and how the guarantee of section 6.4 is kept, and it is
-reviewed before its script is written.
+revision drops them under a new cause, ``bank_group``, which counts in
+``DROP_COUNT`` and sets ``DROP_CAUSE`` bit 5 (finding R5). The largest free run
+no longer proves that admitted waves fit, so a partition of the ECO revision
+admits waves of 8 or more segments only against its wholly free groups, which
+it counts itself. Section 14.3 gives the design as settled after its review
+(findings R21 to R26).
 
 14.2 Launch-disable mask
 ------------------------
 
 At the top, a 4-bit register-port field removes fenced SIMDs from selection,
-for SIMD harvesting in the next stepping. It crosses into the core as static
-bits, each through a separate synchronizer, and masks ``eligible_q``. After a core
-reset alone the core sees the mask again before ``disp_ready`` rises (finding
-R7).
+for SIMD harvesting in the next stepping. The field is ``FENCE``, bits 3:0 of
+the register ``LAUNCH_MASK`` at address 0x04. It crosses into the core as
+static bits, each through a separate synchronizer, and masks the D input of
+``eligible_q``. After a core reset alone the core sees the mask again before
+``disp_ready`` rises (finding R7).
 
 The mask and its four core-side synchronizers reset to 1111, every SIMD
 fenced. After a register-port reset alone the core therefore selects no SIMD
@@ -801,6 +834,402 @@ to fenced. A reset value of 0000 would open a fenced SIMD within three cycles,
 and a global enable would not close the gap, because a mask bit can clear one
 cycle before the enable does (findings R13 and R17). The port behaviour is
 given in Archway-WLA Interface Datasheet, section 5.6.
+
+14.3 ECO Design
+---------------
+
+Both ECOs leave every rule of the base revision in place. In the bank-group
+ECO a wave of fewer than 8 segments (a small wave) is placed and admitted as
+in the base revision, and a wave of 8 to 16 segments (a large wave) follows
+the rule of section 14.1. Neither ECO adds a port at either level, so the
+partition's abstract and pin order and the top's placed partition instances
+stay as they are (section 14.3.6).
+
+14.3.1 Bank-group drop check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A workgroup can never run under the rule when S is over 16, because it has no
+legal start, or when S is 9 to 16 and W is over 4, because a group takes only
+one such wave. For S = 8 a SIMD holds 8 waves, which the base check of W x S
+already enforces. The ECO revision therefore adds one drop cause,
+``bank_group``, set when S > 16, or when S > 8 and W > 4.
+
+The check sits with the base checks in ``wla_desc_check``, which ``wla_csr``
+evaluates when ``DESC_DATA2`` is written, since W and S are both in that word.
+Its result is stored as descriptor bit 116, next to the other causes in bits
+115:111. ``wla_dispatch`` reads it with the descriptor and registers it at
+edge 2 of section 3, in ``work_cause_q`` and ``work_drop_q``, and the
+workgroup is dropped in the next cycle like any other. At edge 3 ``DROP_COUNT``
+counts it and ``DROP_CAUSE`` bit 5 is set. The workgroup takes no tag, no LDS
+and no SIMD. The check adds only one input to the core's drop decision and
+runs once for each descriptor rather than for each workgroup. In the
+partition it would come too late, because an assignment has no way back, and
+in ``wla_select`` it would lengthen the descriptor read that feeds
+``eligible_q``.
+
+For example, S = 10 and W = 6 gives W x S = 60, which the base check passes,
+and ``bank_group`` is set because S > 8 and W > 4. Every workgroup of that
+descriptor is dropped and counted once, and ``DROP_CAUSE`` reads 0x20. With S
+= 20 and W = 4, W x S is 80, so the workgroup sets bits 3 and 5 and is still
+counted once.
+
+14.3.2 Admission under the rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A large wave cannot use the part of a free run that lies across a group
+boundary, so the largest free run no longer proves that W waves fit. The
+following table gives three cases in which a figure admits a workgroup that
+then never gets all its waves placed. Cases 1 and 2 pass the base figures,
+and case 3 passes a count of wholly free groups taken while a small wave is
+owed. In each case the listed segments are the only free ones.
+
+==== ======================= ============================ =====================
+Case Free segments and owed  Workgroup and the figure     Placement under the
+     waves                   that admits it               rule
+==== ======================= ============================ =====================
+1    4 to 23, none owed      W = 2, S = 10 against a run  The first wave takes
+                             of 20                        4 to 13, and 14 to 23
+                                                          crosses segment 16.
+2    10 to 41, one wave of   W = 3, S = 7 against         The owed wave takes
+     S = 9 owed              32 - 9 = 23                  16 to 24, which
+                                                          leaves runs of 6 and
+                                                          17, and the third
+                                                          wave of 7 finds none.
+3    15 to 31, one wave of   W = 1, S = 16 against the    The owed wave takes
+     S = 2 owed              wholly free group 16 to 31   15 and 16, and no
+                                                          group is whole.
+==== ======================= ============================ =====================
+
+The ECO revision keeps the guarantee of section 6.4 with three rules.
+
+* A large workgroup is admitted only by a partition that owes no wave, and
+  only when its wholly free groups F are at least D, where D = ceil(W / 2) for
+  S = 8 and D = W for S from 9 to 16.
+* While a large wave is owed, the partition takes no other workgroup.
+* A small workgroup is admitted against the net largest run, as in the base
+  revision.
+
+Small and large waves are thus never owed at the same time. When large waves
+are owed, they all belong to one workgroup, and nothing else is placed until
+they are. A large wave lies inside one group, because a legal start s has
+(s mod 16) + S of at most 16. Let C be the number of waves of the owed S that
+the bitmap can still hold, counting each group whose longest free run is at
+least S once, and for S = 8 a wholly free group twice. C is at least F for S
+from 9 to 16 and at least 2F for S = 8, so admission leaves C at least W.
+Each placement lowers C by exactly one. A group cannot take two waves of 9 or
+more, a wave of 8 placed in a wholly free group goes to its start and leaves
+the other half, and a group with a run of only 8 to 15 cannot take a second
+wave. A release only adds free segments and never lowers C. C therefore stays
+at least the number of owed waves, and each of them finds a legal start. With
+only small waves owed, the rule takes no part in their placement and the
+argument of section 6.4 holds as it stands, with resident large waves counted
+as used segments.
+
+The partition applies the first rule itself, and the top's selection is not
+changed. The top selects every workgroup on ``avail_slots`` and ``avail_run``
+as in the base revision (section 6.3). A large workgroup that arrives at a
+partition is held there, without ``wg_admit``, until the partition owes
+nothing and has at least D wholly free groups, and it is then admitted. The
+top sends that partition nothing else meanwhile, because the assignment stays
+outstanding until ``wg_admit``. The second rule is kept by the published run,
+which reads 0 while a large wave is owed, so the top selects no workgroup for
+that partition until the wave is placed. A small workgroup is therefore
+selected only on a snapshot in which no large wave is owed, and as in section
+6.4 neither an allocation of small waves nor a release lowers the net run
+before it arrives. Small workgroups are still admitted on arrival.
+
+The ECO revision gives up one property of the base revision. A large
+workgroup is no longer admitted on arrival, and it waits for retires when its
+partition's free segments lie in fewer than D whole groups. It holds its tag
+and its LDS meanwhile, and its partition takes no other workgroup, while the
+other three partitions go on. The wait always ends. The partition receives
+nothing new, its owed waves are placed by the loop, and every resident wave
+retires, so at the latest the partition empties, and an empty partition has
+F = 4, which is at least every D. The retires that end the wait need no tag,
+LDS or assignment, so no other wait can hold them up. An admitted workgroup
+waits only for the loop, as in section 6.4.
+
+In case 1 the top selects the partition on its run of 20, and the partition
+holds the workgroup until two groups are wholly free, although one wave of 10
+would fit at segment 4. In case 2 the partition publishes a run of 0 while
+the wave of 9 is owed, and after that wave is placed the run is 17, so the
+workgroup is not selected. In case 3 the published run is 17 - 2 = 15, so a
+workgroup of W = 1 and S = 16 is not selected, and one of S = 12 is held
+until the wave of 2 is placed and a retire makes a group whole. The rules are
+conservative, because a large workgroup counts only wholly free groups and
+waits for a partition that owes nothing. They cost launch time and leave
+every result unchanged.
+
+The first design of this ECO published F on a new 3-bit partition output,
+``avail_groups``, and let the top check F against D. It was dropped for the
+hold, because the partition's pins on its edge are part of the frozen
+floorplan, and because the top's routed database places four instances of the
+base partition, whose master cannot be swapped for one with more terminals
+(finding R21). The new pins would also have needed exceptions in the ``[frozen]`` checks of
+both levels, a constraint and a buffer for each, and a new hand-off pin
+order. The hold needs no pin and leaves the top's selection as it is.
+``avail_run`` and ``wg_admit`` change only in value and in when ``wg_admit``
+comes, which the top's outstanding flag already allows, and both still leave
+the partition from their base output registers, so the timing at the
+boundary is unchanged. The hold has two costs. The top may send a large workgroup to a partition whose registers
+lie in too few whole groups while another partition could take it, and a
+held workgroup blocks its own partition. With ``avail_groups`` the workgroup
+would instead have waited at the head of the top's queue, which blocks all
+four partitions. Storing W x S as 0 for large workgroups would let the top
+send one while another is still owed and so restore the rate of section 4.2,
+but the top would then choose a partition for a large workgroup on its slots
+alone, so W x S is kept.
+
+14.3.3 Partition changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank-group ECO adds no port. The following table gives the published
+figures of the ECO revision. As in the base revision, both read 0 while the
+admission queue is full and for the first four cycles after the partition
+leaves reset.
+
+================ ==============================================================
+Figure           ECO revision
+================ ==============================================================
+``avail_slots``  As in the base revision
+``avail_run``    As in the base revision, and 0 while a large wave is owed
+================ ==============================================================
+
+The hold is in ``wla_wg_queue``. The base queue sets ``admit_add_q`` and the
+entry's ready bit (``entry_ready_q``) one edge after an assignment arrives
+(``arrive_q``). In the ECO revision this happens at that edge only for a small
+workgroup or when the group check passes. Otherwise the new flag
+``admit_hold_q`` is set, and the check is repeated in every cycle until it
+passes. A held entry is thus neither counted in the owed figures nor
+searched. ``arrive_entry_q``, which the base queue loads with ``tail_q`` in
+every cycle, is loaded only with ``wg_valid``, so that it keeps pointing at
+the held entry and the admission figures (``admit_waves_q``, ``admit_segs_q``)
+keep its values. The top sends nothing while an assignment is held, so no
+entry arrives behind it.
+
+The group check compares D, decoded from the arriving entry's W and S, with F,
+the sum of bit 4 of the four stage 1 registers ``chunk_longest_q``, which is
+set only for a wholly free group. It also needs ``stage_owed_q[0]`` to be 0.
+Both come from the stage 1 snapshot of one edge, so F always belongs to a
+bitmap with nothing owed. No wave can be allocated between that snapshot and
+the admission, because the held workgroup is the only one that could be, and
+releases only raise F. A segment released by a retire reaches the check one
+cycle after it reaches the search.
+
+To clear ``avail_run`` while a large wave is owed, the new flop
+``owed_large_q`` in ``wla_vgpr_alloc`` is set at the edge at which
+``admit_add`` loads a large workgroup's segments into ``owed_segs_q``, and it
+is cleared at the edge at which ``owed_segs_q`` reaches 0. The class comes
+from ``admit_large_q``, which ``wla_wg_queue`` registers beside
+``admit_add_q``. While ``owed_large_q`` is set, bit 6 of the owed figure is
+set as it enters ``stage_owed_q[0]``. The owed figure then reads at least 64,
+which no run exceeds. The flag depends only on the admission and the owed
+count, and not on which entry is at the head of ``wla_wg_queue`` (finding
+R22).
+
+The bank-group mask is an AND on the D input of ``start_legal_q``. It is
+decoded from ``head_size_log`` and ``head_size_offset``, the size class and
+offset of the head entry from which the legal-start vector is formed in the
+same cycle, so the mask and the vector always belong to one search. A start
+at offset j of its group stays legal when S is below 8 or j + S is at most 16.
+Offset 0 needs no gate, because S over 16 never reaches a partition. Group 3
+needs none either, because the zero fill of the search already keeps s + S at
+most 64, which there is the same rule. The mask is thus 45 gates, on offsets
+1 to 15 of groups 0 to 2.
+
+For example, SIMD 0 holds one wave of 8 segments at segment 0 and owes
+nothing, so it publishes ``avail_run`` = 56 and has F = 3. A workgroup of
+W = 5 and S = 8 (D = 3, W x S = 40) is selected and admitted on arrival, and
+the snapshot that carries its ``wg_admit`` shows ``avail_run`` = 0. Its waves
+take segments 8, 16, 24, 32 and 40, and once the last is placed the partition
+publishes ``avail_run`` = 16. If a workgroup of W = 4 and S = 12 (D = 4,
+W x S = 48) comes instead, the top selects SIMD 0 on its run of 56, and the
+partition holds the workgroup until the wave at segment 0 retires. Its waves
+then take segments 0, 16, 32 and 48.
+
+At the top the bank-group ECO changes only the drop check of section 14.3.1,
+in ``wla_desc_check``, ``wla_csr`` and ``wla_dispatch``. ``wla_select`` is
+changed only by the launch-disable ECO.
+
+14.3.4 Launch-disable mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mask is the field ``FENCE``, bits 3:0 of ``LAUNCH_MASK`` at address 0x04,
+held in the register-port domain in ``fence_q`` next to ``CTRL``. It resets to
+1111 with ``csr_rst_n`` and is read and written like ``CTRL``. Each bit
+crosses through its own ``wla_sync``, whose two flops reset to 1 with the core
+reset (parameter ``RESET_VALUE``), next to the synchronizer of
+``CTRL.DISP_EN``. In ``wla_select`` the synchronized bits clear the D input of
+``eligible_q``, so a fenced SIMD never becomes eligible and a newly fenced one
+leaves ``eligible_q`` at the next edge. The commit reads ``eligible_q`` and is
+not changed, so its path to the assignment clock gates, with 47 ps of setup
+slack at SS, keeps its timing. A write reaches the selection within four
+``core_clk`` cycles, up to three in the synchronizer and one in
+``eligible_q``.
+
+The following table gives what each reset alone does to the mask.
+
+================ =============== ============================== ========================
+Event            ``LAUNCH_MASK`` Core-side synchronizers        Selection
+================ =============== ============================== ========================
+``csr_rst_n``    Returns to 1111 Follow to 1111 within three    No SIMD is selected until
+alone                            cycles. Each bit turns only    software writes the mask.
+                                 from enabled to fenced, so a   Queued workgroups wait at
+                                 fenced SIMD never opens.       the head, and assigned
+                                                                ones run on (findings R13
+                                                                and R17).
+``core_rst_n``   Keeps its value Read 1111 during the reset and The first workgroup after
+alone                            the register's value two edges the reset sees the current
+                                 after the core leaves it, at   mask (finding R7).
+                                 the same edge as
+                                 ``CTRL.DISP_EN``, one edge
+                                 before ``disp_ready`` can
+                                 rise.
+================ =============== ============================== ========================
+
+14.3.5 Cells, flops and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following table gives the estimated cells that each ECO adds at each
+level, against 150. The delta is the added logic alone, written as a module
+around the kept registers and synthesized with the settings of
+``flow/synth.tcl``, but with ABC mapping for area. The ECO's gates sit on
+paths with at least 200 ps of slack, and the script's delay mapping builds
+each AND of the mask from two inverters and a NOR, which gives 198 cells at
+the partition. The script buffers every output for a 3.9 fF load, so 12 of
+the partition's 138 cells are buffers that a flop input does not need. The
+resynthesized figure is the difference in cells when the changed modules of
+both revisions are synthesized whole with ``flow/synth.tcl`` as it stands.
+Because Yosys restructures the modules, it moves by tens of cells either way
+(``wla_dispatch`` came out 22 cells smaller with 2 more flops). Both figures
+are estimates, and the ECO script's own count decides.
+
+============== ========= ===== ===== ============= ============================
+ECO            Level     Flops Delta Resynthesized Modules changed
+============== ========= ===== ===== ============= ============================
+Bank-group     Partition 3     138   +105          ``wla_wg_queue``,
+                                                   ``wla_vgpr_alloc``
+Bank-group     Top       3     19    -2            ``wla_desc_check``,
+                                                   ``wla_csr``,
+                                                   ``wla_dispatch``
+Launch-disable Partition 0     0     0             None
+Launch-disable Top       12    50    +106          ``wla_csr``, ``wla_select``
+============== ========= ===== ===== ============= ============================
+
+The partition's figure leaves little margin. The spare cells of section 13.1
+along ``wla_vgpr_alloc`` can take part of the mask, and a spare cell that is
+used is not an added cell.
+
+The following table lists the registers and nets that each ECO changes. Every
+other register keeps its name and its connections.
+
+============== ================================================================
+ECO            Registers and nets
+============== ================================================================
+Bank-group,    D inputs of ``start_legal_q[47:0]`` except offset 0 of each
+partition      group and of ``stage_owed_q[0][6]`` in ``wla_vgpr_alloc``, D
+               inputs of ``admit_add_q`` and ``arrive_entry_q`` and the set
+               term of ``entry_ready_q`` in ``wla_wg_queue``, and the new
+               registers ``admit_hold_q``, ``admit_large_q`` and
+               ``owed_large_q``. The gates read ``head_size_log``,
+               ``head_size_offset``, the arriving entry's W and S (the
+               multiplexer ahead of ``admit_waves_q``), bit 4 of
+               ``chunk_longest_q``, ``stage_owed_q[0]``, ``owed_segs_q`` and
+               its next value, and ``admit_add``.
+Bank-group,    Write data bit 116 of the descriptor SRAM, which moves from
+top            ``DESC_DATA3`` bit 20 to the new register ``desc_cause_q[5]``,
+               the D input of ``work_drop_q``, and bit 5 of ``work_cause_q``
+               and of ``DROP_CAUSE`` with its read data and clear
+Launch-disable Register-port write decode and read data, the new registers
+               ``fence_q`` and ``g_fence_sync``, and the D input of
+               ``eligible_q``
+============== ================================================================
+
+Synthesis names each flop after the net it drives, so some registers carry
+other names in the netlists. ``wave_segments_q`` and ``desc_cause_q`` are
+``u_csr/desc_data[115:104]``, ``drop_cause_q`` is ``u_dispatch/drop_cause``,
+``admit_add_q`` and ``admit_waves_q`` are ``u_wg_queue/admit_add`` and
+``u_wg_queue/admit_waves``, and the partition's ``avail_run_q`` is
+``u_vgpr_alloc/avail_run``, each with the suffix ``_reg``.
+
+The changed endpoints have room at SS in the base revision's routed
+databases, with their extracted parasitics. ``start_legal_q`` has 221 ps of
+setup slack for one AND. ``admit_add_q`` has 773 ps, and ``admit_waves_q``,
+whose path through the entry multiplexer the group check extends by a decode,
+a 3-bit compare and two gates, has 689 ps. ``entry_ready_q`` has 361 ps on
+its existing clear path, ``stage_owed_q`` 826 ps, the top's ``work_cause_q``
+769 ps and ``drop_cause_q`` 513 ps, and ``eligible_q`` 289 ps for the one AND
+of the launch-disable mask.
+
+Every new flop is a scan flop on ``core_clk`` or ``csr_clk`` and joins the
+clock leaf and scan chain of the named neighbour, as the following table
+gives. A synchronizer's first stage is stitched just ahead of its second, as
+at the flow's own stitching.
+
+============== ========= ========================= ===== ======================= =====
+ECO            Level     Register                  Flops Clock leaf of           Chain
+============== ========= ========================= ===== ======================= =====
+Bank-group     Partition ``admit_hold_q``,         2     ``admit_add_q``         0
+                         ``admit_large_q``
+Bank-group     Partition ``owed_large_q``          1     ``owed_segs_q``         1
+Bank-group     Top       ``desc_cause_q[5]``       1     ``wave_segments_q``     18
+                         (descriptor bit 116)            (``csr_clk``, word 2
+                                                         gate)
+Bank-group     Top       ``work_cause_q[5]``       1     ``work_cause_q``        16
+                                                         (``work_clk`` gate)
+Bank-group     Top       ``DROP_CAUSE`` bit 5      1     ``DROP_CAUSE`` bits 4:0 16
+Launch-disable Top       ``fence_q``               4     ``CTRL`` (``csr_clk``)  18
+Launch-disable Top       ``g_fence_sync``          8     Synchronizer of         16
+                                                         ``CTRL.DISP_EN``
+============== ========= ========================= ===== ======================= =====
+
+With both ECOs the partition's chains 0 and 1 grow from 594 flops to 596 and
+595, and the top's chains 16 and 18 from 1,159 and 362 to 1,169 and 367.
+
+14.3.6 ECO flow
+~~~~~~~~~~~~~~~
+
+Each ECO is a script on a routed database and has its own sign-off
+configuration, with the limits of its level, a ``[frozen]`` table whose start
+is that database, and its own goals. The following table gives the order.
+
+============== ========= ========================================= ===================
+ECO            Level     Start database                            Result
+============== ========= ========================================= ===================
+Bank-group     Partition Base revision, routed partition           ECO partition
+Launch-disable Top       Base revision, routed top                 Top with the mask
+Bank-group     Top       Routed top of the launch-disable ECO      ECO revision top
+============== ========= ========================================= ===================
+
+The launch-disable ECO comes first at the top because it waits on no
+approval. Each configuration has a goal of at most 150 on ``cells_added``,
+and a goal on ``cells_moved`` below 1% of the placed cells of its start
+database (section 13, finding R25). The script sets every unchanged cell
+LOCKED around detailed placement and PLACED again after it, so that only new
+cells move.
+``[frozen]`` keeps the ports, pins, pin order and outline at both levels, and
+its ``clock_tree`` item lists the new flops of section 14.3.5 under
+``except``, because each joins an existing clock leaf.
+
+No ECO adds a port, so the ECO partition's LEF has the pins of the base
+abstract, and the top's four placed instances keep their master. The top's
+bank-group ECO reads the ECO partition's LEF, timing models and GDS in place
+of the base ones, and its flat timing reads the ECO partition's netlist and
+parasitics. The constraints and the hand-off pin order stay as they are.
+
+The router also moves neighbouring wires and clock trunks when it routes a
+changed net, and neither a FIXED wire type nor ``dont_touch`` stops it. A
+moved trunk could use up the 6.4 ps of FF hold margin into SIMD 1 (findings
+R11 and R24). The ECO script therefore routes in a separate session read from
+the start database's DEF, in which every clock net is made special, with its
+shapes as special wires, except the leaves that gain an ECO flop. It routes
+the changed nets and those leaves there and splices their wiring into the
+patched DEF, from which extraction and sign-off read. The held clock nets
+keep their wiring, so the balance of section 12.2 stands. Two checks show
+it: ``[frozen]`` ``clock_tree`` at each level, with only the listed flops as
+new sinks, and the flat timing script on the ECO revision, whose
+``clock_arrival`` items and FF hold into each partition are compared with
+the base revision's.
 
 15. Test Plan
 =============
@@ -833,17 +1262,74 @@ checks the SIMD rules of Archway-WLA Interface Datasheet, sections 2 and 7,
 and ends with an audit in which every SIMD takes a workgroup that needs all of
 its slots and registers.
 
-The ECO revisions get runs of their own, which are not built yet. The following
-table lists the cases that they must cover.
+The ECO revision gets runs of its own, which are not built yet. Their vectors
+come from the reference model built for the ECO revision. Every run on the
+ECO revision writes ``LAUNCH_MASK`` to 0 first, because the mask resets to
+1111 and a run that leaves it so launches nothing. Every run of the table
+above is repeated on the ECO revision in that way, so that the limits,
+credit and reset checks also run on its netlists. The following table lists
+the cases that the ECO runs add, what each must show on the ECO revision, and
+how the same case fails on the base revision, which is run once against the
+ECO checks to show that they can fail.
 
-============== ================================================================
-ECO            Case
-============== ================================================================
-Bank-group     S = 10 and W = 6, and S over 16, are dropped and counted. Waves
-               admitted under the rule always fit (R5).
-Launch-disable SIMD 2 fenced, queue full, ``csr_rst_n`` alone in mid-traffic.
-               No workgroup is selected until the mask is written again, and
-               none reaches SIMD 2 (R13, R17).
-Launch-disable SIMD 2 fenced, ``core_rst_n`` alone, a dispatch in the first
-               cycle that ``disp_ready`` is high goes to another SIMD (R7).
-============== ================================================================
+============== ============================================ ======================
+ECO            Case and what it shows                       Base revision
+============== ============================================ ======================
+Bank-group     Drops (R5). S = 10 and W = 6, S = 9 and      Not dropped, and
+               W = 5, S = 17 and W = 1, and S = 20 and      ``DROP_COUNT`` and
+               W = 3 are each dropped and counted once,     ``DROP_CAUSE`` miss
+               with ``DROP_CAUSE`` bit 5 alone. S = 16 and  them.
+               W = 5 sets bits 3 and 5. S = 8 and W = 8,
+               S = 9 and W = 4, and S = 16 and W = 4 run
+               on an empty SIMD. Writing 1 to bit 5
+               clears it.
+Bank-group     Admission (R5, R21). The three cases of      The first wave of 9
+               section 14.3.2 and both workgroups of the    crosses segment 16,
+               example of section 14.3.3 are set up on one  and the rule check
+               SIMD with the others full. A held workgroup  fails.
+               gets no ``wg_admit`` before the bench's
+               count shows nothing owed and D wholly free
+               groups, and it is admitted once its SIMD
+               has drained. A seeded random run mixes
+               small and large workgroups with retires.
+               With retires held back, every admitted
+               workgroup still launches all its waves,
+               and every search finds a legal start.
+Bank-group     Owed flag (R22). On a SIMD free only at      ``avail_run`` reads 13
+               segments 10 to 31, A (W = 1, S = 9) is       while A is owed, and
+               admitted, and B (W = 3, S = 4) is offered    the check fails.
+               in every cycle from A's ``wg_admit`` until
+               A's wave is placed. B is not selected. Each
+               partition run checks every snapshot, in
+               which ``avail_run`` reads 0 while the
+               bench's count owes a large wave.
+Bank-group     Rule on every allocation. In every ECO run   S = 9 and W = 4 go to
+               each launch with ``vgpr_segs`` of 8 or more  0, 9, 18 and 27, and
+               has (``vgpr_base`` mod 16) + ``vgpr_segs``   the check fails.
+               of at most 16.
+Bank-group     Rate (R23). ``+test=workload`` runs          Faster, which the
+               sustained workgroups of S = 12 and W = 1, 2  check allows. The
+               and 3, with and without LDS, and records     figures are recorded
+               the cycles a wave of each against section    for comparison.
+               4.2.
+Launch-disable Register. ``LAUNCH_MASK`` reads 0xF after    Address 0x04 reads 0.
+               ``csr_rst_n``, keeps its value through
+               ``core_rst_n``, reads back bits 3:0 and
+               reads 0 in bits 31:4. With each SIMD fenced
+               in turn under random traffic, no workgroup
+               accepted after the fourth ``core_clk`` edge
+               that follows ``csr_ack`` of the write is
+               assigned to it (R26).
+Launch-disable SIMD 2 fenced, queue full, ``csr_rst_n``     Queued workgroups
+               alone in mid-traffic, and a write of the     reach SIMD 2.
+               mask in the first ``csr_clk`` cycle after
+               the reset ends. No workgroup is assigned
+               after the fourth ``core_clk`` edge that
+               follows the register port's entry into
+               reset until the write takes effect, and
+               none reaches SIMD 2 (R13, R17, R26).
+Launch-disable SIMD 2 fenced, ``core_rst_n`` alone in       The dispatch can
+               mid-traffic. A dispatch in the first cycle   reach SIMD 2.
+               that ``disp_ready`` is high goes to another
+               SIMD (R7).
+============== ============================================ ======================

@@ -11,6 +11,8 @@ VGPR_SEGMENTS = 64
 WAVE_SLOTS = 32
 TAGS = 64
 SIMDS = 4
+GROUP_SEGMENTS = 16
+LARGE_SEGMENTS = 8
 WAVE_LANES = 32
 ROW_LANES = 16
 MASK32 = 0xFFFF_FFFF
@@ -78,6 +80,7 @@ TOO_MANY_WAVES = 1 << 1
 NO_SEGMENTS = 1 << 2
 TOO_MANY_SEGS = 1 << 3
 TOO_MANY_GRAN = 1 << 4
+BANK_GROUP = 1 << 5
 
 
 @dataclass
@@ -98,7 +101,7 @@ class Descriptor:
         return cls(**unpack(DESCRIPTOR_FIELDS, word))
 
 
-def drop_causes(desc):
+def drop_causes(desc, eco=False):
     causes = 0
     if desc.waves == 0:
         causes |= NO_WAVES
@@ -110,7 +113,18 @@ def drop_causes(desc):
         causes |= TOO_MANY_SEGS
     if desc.granules > 256:
         causes |= TOO_MANY_GRAN
+    if eco and (desc.segments > GROUP_SEGMENTS or (desc.segments > LARGE_SEGMENTS and desc.waves > 4)):
+        causes |= BANK_GROUP
     return causes
+
+
+def group_demand(waves, segments):
+    """Wholly free groups that an ECO partition needs to admit, 0 for small waves."""
+    if segments < LARGE_SEGMENTS:
+        return 0
+    if segments == LARGE_SEGMENTS:
+        return (waves + 1) // 2
+    return waves
 
 
 # ----------------------------------------------------------------------
@@ -124,6 +138,25 @@ def first_fit(used, size):
         if run == size:
             return index - size + 1
     return None
+
+
+def start_legal(base, size):
+    """Bank-group rule of the ECO revision."""
+    return size < LARGE_SEGMENTS or base % GROUP_SEGMENTS + size <= GROUP_SEGMENTS
+
+
+def legal_first_fit(used, size):
+    for base in range(len(used) - size + 1):
+        if start_legal(base, size) and not any(used[base:base + size]):
+            return base
+    return None
+
+
+def free_groups(used):
+    return sum(
+        not any(used[start:start + GROUP_SEGMENTS])
+        for start in range(0, len(used), GROUP_SEGMENTS)
+    )
 
 
 def largest_run(used):
@@ -155,29 +188,63 @@ class LdsAllocator:
 class Partition:
     """Register segments and wave slots of one SIMD."""
 
-    def __init__(self):
+    def __init__(self, eco=False):
+        self.eco = eco
         self.segment_used = [False] * VGPR_SEGMENTS
         self.slot_used = [False] * WAVE_SLOTS
         self.owed = []
         self.resident = {}
+        # ECO assignment held without wg_admit
+        self.held = None
 
     def avail_slots(self):
         return self.slot_used.count(False) - len(self.owed)
 
     def avail_run(self):
+        # Nothing else is admitted while large waves are owed
+        if self.eco and any(segments >= LARGE_SEGMENTS for segments in self.owed):
+            return 0
         return max(largest_run(self.segment_used) - sum(self.owed), 0)
 
     def fits(self, waves, segments):
+        """The top's check on the published figures, the same in both revisions."""
         return self.avail_slots() >= waves and self.avail_run() >= waves * segments
 
+    def admits(self, waves, segments):
+        """The ECO partition's own check, which a large workgroup waits for."""
+        if not self.eco or segments < LARGE_SEGMENTS:
+            return True
+        return not self.owed and free_groups(self.segment_used) >= group_demand(waves, segments)
+
+    def assign(self, waves, segments):
+        """An assignment arrives. Returns True when it is admitted at once."""
+        assert self.held is None and self.fits(waves, segments)
+        if self.admits(waves, segments):
+            self.admit(waves, segments)
+            return True
+        self.held = (waves, segments)
+        return False
+
+    def admit_held(self):
+        if self.held is None or not self.admits(*self.held):
+            return False
+        waves, segments = self.held
+        self.held = None
+        self.admit(waves, segments)
+        return True
+
     def admit(self, waves, segments):
-        assert self.fits(waves, segments)
+        assert self.admits(waves, segments)
+        assert self.slot_used.count(False) - len(self.owed) >= waves
         self.owed.extend([segments] * waves)
 
     def allocate_wave(self):
         segments = self.owed.pop(0)
         slot = self.slot_used.index(False)
-        base = first_fit(self.segment_used, segments)
+        if self.eco:
+            base = legal_first_fit(self.segment_used, segments)
+        else:
+            base = first_fit(self.segment_used, segments)
         assert base is not None, "admitted wave found no run"
         self.slot_used[slot] = True
         self.segment_used[base:base + segments] = [True] * segments
@@ -302,23 +369,36 @@ class Workgroup:
 class TopModel:
     """Allocation as it stands once every earlier step has settled."""
 
-    def __init__(self):
+    def __init__(self, eco=False):
+        self.eco = eco
         self.lds = LdsAllocator()
         self.tag_used = [False] * TAGS
-        self.partitions = [Partition() for _ in range(SIMDS)]
+        self.partitions = [Partition(eco) for _ in range(SIMDS)]
         self.last_simd = SIMDS - 1
         self.drop_count = 0
         self.drop_cause = 0
+        # LAUNCH_MASK after a register-port reset, every SIMD fenced
+        self.launch_mask = 0b1111 if eco else 0
+        self.held = [None] * SIMDS
+
+    def write_launch_mask(self, mask):
+        assert self.eco, "the base revision has no launch-disable mask"
+        self.launch_mask = mask & 0b1111
 
     def select(self, waves, segments):
         for step in range(1, SIMDS + 1):
             simd = (self.last_simd + step) % SIMDS
+            if self.launch_mask >> simd & 1:
+                continue
+            # a held assignment is still outstanding
+            if self.held[simd] is not None:
+                continue
             if self.partitions[simd].fits(waves, segments):
                 return simd
         return None
 
     def dispatch(self, desc, wg_id, disp_num):
-        group = Workgroup(desc, wg_id, disp_num, causes=drop_causes(desc))
+        group = Workgroup(desc, wg_id, disp_num, causes=drop_causes(desc, self.eco))
         if group.causes:
             self.drop_count = min(self.drop_count + 1, 0xFFFF)
             self.drop_cause |= group.causes
@@ -339,15 +419,25 @@ class TopModel:
         group.simd = simd
         self.last_simd = simd
         partition = self.partitions[simd]
-        partition.admit(desc.waves, desc.segments)
-        group.waves = [partition.allocate_wave() for _ in range(desc.waves)]
         group.live = desc.waves
+        if partition.assign(desc.waves, desc.segments):
+            group.waves = [partition.allocate_wave() for _ in range(desc.waves)]
+        else:
+            self.held[simd] = group
         return group
 
     def retire(self, group):
+        assert group.waves, "retire of a workgroup that was never admitted"
+        partition = self.partitions[group.simd]
         for slot, _ in group.waves:
-            assert self.partitions[group.simd].release(slot)
+            assert partition.release(slot)
         group.live = 0
         if group.desc.granules:
             self.lds.release(group.lds_base, group.desc.granules)
         self.tag_used[group.tag] = False
+
+        # held workgroup, now admitted
+        held = self.held[group.simd]
+        if held is not None and partition.admit_held():
+            held.waves = [partition.allocate_wave() for _ in range(held.desc.waves)]
+            self.held[group.simd] = None
