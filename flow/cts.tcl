@@ -44,10 +44,9 @@ read_constraints $sdc_file
 estimate_parasitics -placement
 report_backend_timing 4_cts_tree
 
-# Port registers against the mean arrival of all registers, from which
-# the port budgets count. A level that gives a tolerance has them brought
-# toward that mean.
-port_register_offsets [port_register_clock_pins] 4_cts_tree
+# A level with one clock that gives a tolerance has its port registers
+# brought toward the mean arrival of all its registers, from which the
+# port budgets count
 if {[info exists port_register_tolerance]} {
     level_port_registers $port_register_tolerance $clock_buffer
     report_backend_timing 4_cts_level

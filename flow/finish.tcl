@@ -33,15 +33,41 @@ foreach corner $backend_corners {
     read_spef -corner $corner $build_dir/5_route.spef
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
+# A register left far from its leaf buffer breaks the 60 ps clock-pin slew
+# limit at TT, which the flow's slow and fast corners do not show. In run
+# simd-route-3 the partition's tree left one 100 um from its leaf. Such
+# leaves are mended in the repair round, as the top's are after its tree.
+set leaf_span 60
+set wide_leaves [llength [wide_register_leaves $leaf_span]]
+
+# Lone flops that the tree builder clocked from a branch net, 96 um from
+# its buffer for a spare flop of the partition in run simd-route-3, get a
+# leaf buffer of their own in the same round
+set branch_distance 20
+set branch [branch_flops $branch_distance]
 set route_repair [expr {[info exists route_repair] ? $route_repair : 1}]
 set unroute_reach [expr {[info exists unroute_reach] ? $unroute_reach : 0}]
 if {!$route_repair} {
     report_backend_timing 6_1_no_repair
     utl::warn FLW 74 "Repair on extracted wires is off at this level, $electrical slew and capacitance misses stand."
-} elseif {[slack_ns FF min] < 0 || [slack_ns SS min] < 0 || $electrical > 0} {
+} elseif {$wide_leaves > 0 || [llength $branch] > 0
+          || [slack_ns FF min] < 0 || [slack_ns SS min] < 0 || $electrical > 0} {
     report_backend_timing 6_1_before_repair
     set before [placement_snapshot]
     global_route -start_incremental
+    split_wide_leaves $leaf_span
+
+    # A rehung flop's nets are routed again as if it had moved, and the
+    # branch net it left loses its wires, which still reach its pin
+    rehang_branch_flops $branch
+    foreach entry $branch {
+        lassign $entry inst net
+        dict unset before [$inst getName]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 
     repair_electrical $slew_margin
     repair_hold $hold_margin

@@ -163,13 +163,14 @@ proc nearest_register_leaf {root_net x y} {
     return [list $nearest $best_distance]
 }
 
-# Hangs each detached macro clock pin on the register tree. The nearest
-# leaf buffer of the ungated tree is copied beside the macro and drives
-# the macro pin alone, so its 25 fF pin loads no register leaf. With a
-# lead of 0 the copy shares the leaf's input net and the macro is clocked
-# with the registers. Each stage of lead moves the copy one buffer nearer
-# the root, and clocks the macro that much earlier.
-proc attach_macro_clocks {detached {lead 0}} {
+# Hangs each detached macro clock pin on the register tree, on buffers
+# and nets named from prefix. The nearest leaf buffer of the ungated tree
+# is copied beside the macro and drives the macro pin alone, so its 25 fF
+# pin loads no register leaf. With a lead of 0 the copy shares the leaf's
+# input net and the macro is clocked with the registers. Each stage of
+# lead moves the copy one buffer nearer the root, and clocks the macro
+# that much earlier.
+proc attach_macro_clocks {detached {lead 0} {prefix sram_clock}} {
     set block [ord::get_db_block]
 
     set index 0
@@ -197,8 +198,8 @@ proc attach_macro_clocks {detached {lead 0}} {
             }
             set branch_net [input_net [$driver getInst]]
         }
-        set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
-        set clock_net [odb::dbNet_create $block "sram_clock_$index"]
+        set buffer [odb::dbInst_create $block [$nearest getMaster] "${prefix}_buffer_$index"]
+        set clock_net [odb::dbNet_create $block "${prefix}_$index"]
         $clock_net setSigType CLOCK
         [$buffer findITerm A] connect $branch_net
         [$buffer findITerm Y] connect $clock_net
@@ -657,6 +658,59 @@ proc wide_register_leaves {span} {
         }
     }
     return $wide
+}
+
+# Flops that the tree builder clocked straight from a branch net, more
+# than distance um from its buffer, as {inst net} pairs. Lone spare flops
+# end up there, and their clock pins then miss the slew limit.
+proc branch_flops {distance_um} {
+    set limit [ord::microns_to_dbu $distance_um]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set branch 0
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]]
+                && [[$load findITerm Y] getNet] ne "NULL"} {
+                set branch 1
+                break
+            }
+        }
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        if {$branch && abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+            lappend found [list $inst $net]
+        }
+    }
+    return $found
+}
+
+# Hangs each of those flops on a copy of the nearest register leaf buffer
+# below the same clock port or gate, placed beside it, as the SRAMs are
+proc rehang_branch_flops {flops} {
+    set detached {}
+    foreach entry $flops {
+        lassign $entry inst net
+        set root $net
+        while {[$root getFirstOutput] ne "NULL"} {
+            set driver [[$root getFirstOutput] getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+                break
+            }
+            set root [input_net $driver]
+        }
+        [$inst findITerm CLK] disconnect
+        lappend detached [list $inst CLK $root]
+    }
+    attach_macro_clocks $detached 0 branch_flop_clock
 }
 
 # Mends every register leaf that spreads over more than span um with its
