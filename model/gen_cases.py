@@ -72,8 +72,8 @@ SCENARIO_DESCRIPTORS = {
 }
 
 
-def scenario_descriptor(index):
-    waves, segments, granules, dim_x_log, dim_y_log = SCENARIO_DESCRIPTORS[index]
+def scenario_descriptor(index, table=SCENARIO_DESCRIPTORS):
+    waves, segments, granules, dim_x_log, dim_y_log = table[index]
     return Descriptor(
         code_addr=(0x7F00_0000_0000 | (index << 12) | 0x100) & ((1 << 48) - 1),
         flags=(0xA50 + index) & 0xFFF,
@@ -166,13 +166,13 @@ SCENARIO = [
 )
 
 
-def build_scenario():
-    top = TopModel()
-    descriptors = {index: scenario_descriptor(index) for index in SCENARIO_DESCRIPTORS}
+def build_scenario(top=None, table=SCENARIO_DESCRIPTORS, scenario=SCENARIO):
+    top = top or TopModel()
+    descriptors = {index: scenario_descriptor(index, table) for index in table}
     groups = {}
     steps = []
     expects = []
-    for number, (kind, label, argument) in enumerate(SCENARIO):
+    for number, (kind, label, argument) in enumerate(scenario):
         expect = [0] * EXPECT_WORDS
         if kind == "R":
             group = groups[label]
@@ -185,6 +185,8 @@ def build_scenario():
                 group = top.dispatch(descriptors[argument], wg_id, disp_num)
             except Blocked as reason:
                 raise SystemExit(f"step {number} ({label}) cannot be placed: {reason}")
+            if not group.causes and not group.waves:
+                raise SystemExit(f"step {number} ({label}) is held by its partition")
             group.step = number
             groups[label] = group
             kind_code = STEP_BACK_TO_BACK if kind == "B" else STEP_SETTLED
