@@ -141,3 +141,23 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 2,413, 3,812
      - Leaf Mending and Scan-Enable Repair, section 4
+   * - simd-route-3
+     - wla_simd
+     - GDS by make from synthesis of revision B, three finishing rounds and three sign-off runs (SIGNOFF FAIL on clock-pin slew twice, then SIGNOFF PASS with --record)
+     - +0.085
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 2,509
+     - Revision B Build
+   * - top-route-4
+     - wla_top
+     - GDS by make from the floorplan, from the partition's views before its leaf mending, whole sign-off run (SIGNOFF PASS with --record); flat timing fails
+     - +0.015
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 4,047
+     - Revision B Build

@@ -3,34 +3,34 @@ wla_simd,bench_id_lanes,16
 wla_simd,bench_launch_latency_cycles,9
 wla_simd,bench_single_wave_cycles,13.07
 wla_simd,bench_wave_cycles,6
-wla_simd,cell_area_um2,2412.7
+wla_simd,cell_area_um2,2508.96
 wla_simd,core_area_um2,17880.9
 wla_simd,die_area_um2,18498.4
 wla_simd,excepted_endpoints,0
 wla_simd,exceptions,1
-wla_simd,hold_slack_ns,0.014701
+wla_simd,hold_slack_ns,0.007928
 wla_simd,period_ns,1.111
-wla_simd,power_mw,41.7018
-wla_simd,setup_slack_ns,0.071995
-wla_simd,synth_cells,14122
+wla_simd,power_mw,41.9922
+wla_simd,setup_slack_ns,0.085359
+wla_simd,synth_cells,14221
 wla_simd,timed_endpoints,13442
 wla_simd,wave_issue_lane_cycles,96
-wla_simd,wire_length_um,167555
+wla_simd,wire_length_um,168510
 wla_top,bench_id_lanes,16
 wla_top,bench_launch_latency_cycles,9
 wla_top,bench_single_wave_cycles,13.07
 wla_top,bench_wave_cycles,6
-wla_top,cell_area_um2,3812
+wla_top,cell_area_um2,4046.75
 wla_top,core_area_um2,122328
 wla_top,die_area_um2,124285
 wla_top,excepted_endpoints,1308
 wla_top,exceptions,8
-wla_top,hold_slack_ns,0.005259
+wla_top,hold_slack_ns,0.022972
 wla_top,max_delays_ns,5.111
 wla_top,period_ns,1.111
-wla_top,power_mw,186.515
-wla_top,setup_slack_ns,0.042612
+wla_top,power_mw,187.883
+wla_top,setup_slack_ns,0.014766
 wla_top,synth_cells,23106
 wla_top,timed_endpoints,18404
 wla_top,wave_issue_lane_cycles,96
-wla_top,wire_length_um,293227
+wla_top,wire_length_um,294430
