@@ -221,11 +221,16 @@ miss is on the retire port, where revision B puts the slot-used multiplexer
 of the retire guard behind ``ret_slot``. Both misses move with the clock
 offset between the levels, which grew from 3 to 17 ps in run
 ``top-route-3`` to 75 to 85 ps at SS, although the top's tree was balanced
-to 16 ps at its clock tree stage. Two causes are known and neither is yet
-measured apart: the top was built from the partition's views of its first
-finishing round (insertion delay 244 ps, against 257 ps in the final
-partition), and the top's repair to 25 ps of hold added 6,445 buffers. The
-miss stands in ``signoff/pending``.
+to 16 ps at its clock tree stage. The offset also sets the top's hold
+repair on the SIMD-side inputs: between the port ``simd0_ret_slot[1]`` and
+the partition's pin the top's netlist holds the input buffer and six hold
+buffers (``BUFx2``), since an input with a minimum delay of 0 from the top's
+mean arrival reaches registers clocked about 80 ps later. Those buffers take
+the setup that the retire guard needs. Two causes of the offset are known and
+neither is yet measured apart: the top was built from the partition's views
+of its first finishing round (insertion delay 244 ps, against 257 ps in the
+final partition), and the top's repair to 25 ps of hold added 6,445 buffers.
+The miss stands in ``signoff/pending``.
 
 6. Not Done
 ===========
