@@ -34,7 +34,10 @@ if {![info exists slew_margin]} {
 # delayed to meet the partitions, the repair stopped on those paths
 # (RSZ-0064) with 1,865 endpoints still open.
 proc repair_hold {margin} {
-    global repair_by_mode hold_setup_margin
+    global repair_by_mode hold_setup_margin block_output_hold_uncertainty
+    if {[info exists block_output_hold_uncertainty]} {
+        block_output_capture_uncertainty $block_output_hold_uncertainty
+    }
     set keep [expr {[info exists hold_setup_margin] ? [list -setup_margin $hold_setup_margin] : {}}]
     if {[info exists repair_by_mode] && $repair_by_mode} {
         foreach scan_enable {1 0} {
@@ -45,6 +48,55 @@ proc repair_hold {margin} {
         unset_case_analysis [get_ports scan_en]
         repair_timing -hold -hold_margin $margin {*}$keep
         set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# Registers that capture from a hardened block's outputs are repaired to
+# a wider hold margin. The top reads each block as its timing model, and
+# in run clean-3 the fast model gave 10.0 ps of hold from
+# u_simd0/avail_run[4] into u_select/avail_run_q[4]_reg where flat timing
+# of both netlists gave -0.6 ps; setup on that path group kept 203 ps at
+# SS. The capture clock pins of those registers get this hold uncertainty
+# (ps) in place of the clock's, in the flow's session only: sign-off reads
+# the SDC alone. Endpoints are found once a session, on the paths from
+# every block output pin.
+proc block_output_capture_uncertainty {uncertainty} {
+    global block_output_capture_pins
+    if {![info exists block_output_capture_pins]} {
+        set outputs {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock] || ![string match wla_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach pin [get_pins [$inst getName]/*] {
+                if {[get_property $pin direction] eq "output"} {
+                    lappend outputs $pin
+                }
+            }
+        }
+        if {[llength $outputs] == 0} {
+            utl::error FLW 83 "No hardened block output to widen the hold margin from."
+        }
+        set ends {}
+        foreach path [find_timing_paths -from $outputs -path_delay min -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            dict set ends [get_full_name [get_property $path endpoint]] 1
+        }
+        set block_output_capture_pins {}
+        foreach end [dict keys $ends] {
+            if {[regexp {^(.*)/(D|SI|SE|ENA)$} $end -> inst]} {
+                set clock_pin [get_pins -quiet $inst/CLK]
+                if {$clock_pin ne ""} {
+                    lappend block_output_capture_pins $clock_pin
+                }
+            }
+        }
+        set block_output_capture_pins [lsort -unique $block_output_capture_pins]
+        utl::info FLW 84 [format "%d registers capture from %d block outputs, hold uncertainty %s ps there." \
+            [llength $block_output_capture_pins] [llength $outputs] $uncertainty]
+    }
+    if {[llength $block_output_capture_pins] > 0} {
+        set_clock_uncertainty -hold $uncertainty $block_output_capture_pins
     }
 }
 

@@ -129,6 +129,13 @@ set hold_margin       25
 # failed by 6.8 ps on one of them.
 set hold_setup_margin 30
 
+# Registers that capture from the partitions' outputs get 22 ps of hold
+# uncertainty in the flow, the SDC's 10 ps and 12 ps more, which covers
+# the 10.6 ps by which the partition's fast timing model read hold more
+# optimistically than its netlist in run clean-3 (see
+# block_output_capture_uncertainty). Setup on those paths kept 203 ps.
+set block_output_hold_uncertainty 22
+
 # The partitions' registers and the top's are clocked at one mean latency,
 # as the port budgets of both levels assume. The top's tree is balanced
 # against the partitions' pins plus the partition's mean register latency,
