@@ -366,8 +366,11 @@ build/%_eco/6_final.gds &: build/%_eco/start/6_final.odb build/%_eco/1_synth.v f
 	    || { grep -E "ERROR|Error" build/$*_eco/logs/6_final.log; exit 1; }
 	@grep -h "FLW-012[0-4]\|FLW-0063" build/$*_eco/logs/6_1_eco.log build/$*_eco/logs/6_final.log
 
-# The ECO top places the ECO partition by its views
-$(TOP_ECO)/6_final.odb: $(SIMD_ECO_VIEWS) $(SIMD_ECO)/6_final.gds
+# The ECO top places the ECO partition by its views. Every target of the
+# grouped rule names them: in run clean-4, with only the database naming
+# them, the top's ECO started before the partition's abstract was written.
+$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef $(TOP_ECO)/6_final.def \
+$(TOP_ECO)/6_final.gds: $(SIMD_ECO_VIEWS) $(SIMD_ECO)/6_final.gds
 
 SIMD_ECO_VIEW_INPUTS := $(SIMD_ECO)/6_final.odb $(SIMD_ECO)/6_final.spef flow/views.tcl \
                         flow/wla_simd/setup.tcl $(FLOW_LIB)
