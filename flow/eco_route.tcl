@@ -63,11 +63,24 @@ proc marker_boxes {report margin} {
     close $channel
     set grow [expr {round($margin * 1000)}]
     set boxes {}
-    foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-        lappend boxes [format "%d %d %d %d" [expr {round($x0 * 1000) - $grow}] [expr {round($y0 * 1000) - $grow}] \
-            [expr {round($x1 * 1000) + $grow}] [expr {round($y1 * 1000) + $grow}]]
+    foreach {-> x0 y0 x1 y1 layer} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+        lappend boxes [list $layer [format "%d %d %d %d" [expr {round($x0 * 1000) - $grow}] [expr {round($y0 * 1000) - $grow}] \
+            [expr {round($x1 * 1000) + $grow}] [expr {round($y1 * 1000) + $grow}]]]
     }
     return $boxes
+}
+
+# Layers whose held wires may crowd a marker: M2 and M3, where new pins are
+# reached, the marker's own layer, and for a cut layer the two metals that
+# it joins
+proc marker_layers {layer} {
+    set layers {M2 M3}
+    if {[regexp {^V(\d+)$} $layer -> index]} {
+        lappend layers $layer M$index M[expr {$index + 1}]
+    } else {
+        lappend layers $layer
+    }
+    return [lsort -unique $layers]
 }
 
 # ----------------------------------------------------------------------
@@ -90,10 +103,12 @@ detailed_route -output_drc $report -droute_end_iter 5 -verbose 1
 set markers [marker_count $report]
 if {$markers > 0} {
     # Held nets in the markers are released. Where the markers lie between
-    # routed nets alone, every held signal net on M2 or M3 within half a
-    # micron of them is released: in the top's first run two shorts
-    # between new nets stayed through ten more passes. Clock nets stay
-    # held, since a micron's reach took in a clock root there.
+    # routed nets alone, every held signal net within half a micron of them
+    # is released, on M2 and M3 and on the marker's layers: in the top's
+    # first run two shorts between new nets stayed through ten more
+    # passes, and in run clean-4 a V5 cut-spacing marker of a new net
+    # stayed beside two held M6 nets. Clock nets stay held, since a
+    # micron's reach took in a clock root there.
     set released [marker_nets $report]
     if {[llength $released]} {
         set channel [open $route_dir/nets.txt a]
@@ -101,8 +116,9 @@ if {$markers > 0} {
         close $channel
     } else {
         set channel [open $route_dir/blocked.txt a]
-        foreach box [marker_boxes $report 0.5] {
-            foreach layer {M2 M3} {
+        foreach entry [marker_boxes $report 0.5] {
+            lassign $entry marker_layer box
+            foreach layer [marker_layers $marker_layer] {
                 puts $channel "$layer $box signal"
             }
         }
