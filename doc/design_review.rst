@@ -14,8 +14,8 @@ The plan of Archway-WLA was reviewed against its requirements before design
 work. Each finding is a fault shown by a concrete case. Findings R1 to R10 are
 fixed in the plan and in the Archway-WLA Interface Datasheet. Of the findings
 raised during design, R12, R14 and R15 are fixed in the RTL or the interface
-datasheet, R11 is built into the top's clock tree but not yet met in flat
-timing, and R13 belongs to the launch-disable ECO. Findings R16 to R20 come from a second
+datasheet, R11 is built into the top's clock tree and met in flat timing
+(run ``clean-4``), and R13 belongs to the launch-disable ECO. Findings R16 to R20 come from a second
 review of the plan. The RTL already met R16 and R18, R19 is settled in the
 interface datasheet, R20 in the top's drop analysis, and R17 belongs to the
 launch-disable ECO.
@@ -158,7 +158,12 @@ the fix or the reason for none, and the bench run or flow run that covers it.
        partitions' registers 3 to 17 ps later than the top's at SS and 11 to
        22 ps at FF. The balance stopped 14 ps apart at the clock tree stage,
        since one more stage overshot by 15 ps. Hold at FF into SIMD 1 has
-       6.4 ps of margin (0.9 ps in run ``top-route-2``).
+       6.4 ps of margin (0.9 ps in run ``top-route-2``). The balance is now
+       measured three times, the last on extracted wires, and the top's hold
+       repair covers the optimism of the partition's fast model on the paths
+       from its outputs. In run ``clean-4`` flat timing passes at SS and FF,
+       with the partitions' registers 5 ps before to 7 ps after the top's at
+       SS, and hold from the partitions' outputs 19.7 ps at FF.
      - Top-level port budgets in sign-off, and the flat timing script across
        the hierarchy (``clock_arrival`` items)
    * - R12

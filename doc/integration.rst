@@ -58,8 +58,8 @@ The following table gives the run that made each revision's databases.
 =============== ============================= ==============================
 Revision        Partition                     Top level
 =============== ============================= ==============================
-Base (B)        ``clean-3``                   ``clean-3``
-ECO             ``eco-1``, on ``clean-3``     ``eco-1``, on ``clean-3``
+Base (B)        ``clean-4``                   ``clean-4``
+ECO             ``eco-2``, on ``clean-4``     ``eco-2``, on ``clean-4``
 =============== ============================= ==============================
 
 The SRAMs have typical views only. Every figure that rests on them is an
@@ -143,7 +143,7 @@ own registers. Both levels assume that these two means coincide. The
 partition's views stage writes its mean register latency beside each
 timing model, and the top's clock tree puts each partition's clock pin that
 much ahead of the top's registers. The following table gives the figures of
-runs ``clean-3`` and ``eco-1``.
+runs ``clean-4`` and ``eco-2``.
 
 =================================== ========== ========== ==========
 Partition mean register latency     SS         TT         FF
@@ -152,9 +152,10 @@ Base revision                       203.9 ps   158.9 ps   134.4 ps
 ECO revision                        204.2 ps   159.1 ps   134.6 ps
 =================================== ========== ========== ==========
 
-In run ``clean-3`` the top's registers ended 10 to 26 ps after the
-partitions' at SS, so a chip that times the partition alone should allow
-for that offset on the partition's outputs.
+In run ``clean-4`` flat timing measured the partitions' registers from
+5.2 ps before to 6.9 ps after the top's at SS, and 6.9 to 16.5 ps after
+them at FF, so a chip that times the partition alone should allow for that
+offset on the partition's ports.
 
 The partition's input and output budgets are 0.50 ns on its ``lnc_``,
 ``vrf_`` and ``ret_`` ports and 0.55 ns on its ``wg_``, ``avail_`` and

@@ -738,6 +738,18 @@ Finishing stage             extraction of the routed level  8 ps
 Where the last balance leaves setup failing at SS, the finishing stage
 repairs setup before hold. The figures of each build are in its run record.
 
+The top reads each partition as its timing model, and the model of the fast
+corner read hold more optimistically than the partition's netlist: in run
+``clean-3`` it gave 10.0 ps from ``u_simd0``'s ``avail_run[4]`` into
+``u_select/avail_run_q[4]_reg``, where flat timing of both netlists gave
+-0.6 ps. The top's hold repair therefore gives the registers that capture
+from a partition output, 84 of them, a hold uncertainty of 22 ps, the
+constraints' 10 ps and 12 ps more. This holds in the flow's sessions only;
+sign-off reads the constraints as written. Those paths keep over 200 ps of
+setup at SS. In run ``clean-4`` the same path kept 41.3 ps in the flow's
+final timing, and flat timing gave the worst path from a partition output
+19.7 ps of hold at FF.
+
 Balancing the top's leaf buffers against the latest register of the
 partition's view, as in run ``top-route-4``, left the partitions' registers
 75 to 85 ps after the top's once extracted.
@@ -819,7 +831,7 @@ cells against the 150 that an ECO may add at one level.
 The ECOs add cells and reroute nets inside a grid, a clock tree and a scan
 order that stay as the base revision built them. Each ECO must leave every
 figure below within its limit, so the margin of the base revision is what
-the ECOs get. The following table gives the margins of run ``clean-3`` at
+the ECOs get. The following table gives the margins of run ``clean-4`` at
 sign-off.
 
 ======================================= ================ ============== ===========
@@ -830,22 +842,26 @@ Partition hold slack, FF                >= 0             +11.6 ps       11.6 ps
 Partition port registers from the mean  55.6 ps          18.0 ps        37.6 ps
 Partition clock-pin slew, TT            60 ps            28.8 ps        31.2 ps
 Partition static IR drop, worst rail    1.5%             0.77% (VSS)    0.73 points
-Top setup slack, SS                     >= 0             +19.6 ps       19.6 ps
-Top hold slack, FF                      >= 0             +10.0 ps       10.0 ps
-Top worst slew                          320 ps           279 ps         41 ps
-Top static IR drop, worst rail          1.5%             1.01% (VSS)    0.49 points
-Both levels' IR drop, worst rail        3%               1.78% (VSS)    1.22 points
+Top setup slack, SS                     >= 0             +23.0 ps       23.0 ps
+Top hold slack, FF                      >= 0             +6.7 ps        6.7 ps
+Top worst slew                          320 ps           319.9 ps       0.1 ps
+Top static IR drop, worst rail          1.5%             0.98% (VSS)    0.52 points
+Both levels' IR drop, worst rail        3%               1.75% (VSS)    1.25 points
+Flat timing, setup at SS                >= 0             +5.0 ps        5.0 ps
+Flat timing, hold at FF                 >= 0             +6.7 ps        6.7 ps
 ======================================= ================ ============== ===========
 
 The 150 cells of an ECO draw well under 1% of a level's power, so the drop
-margins hold. Hold is the thinnest margin at both levels. In the partition
-the worst hold path runs from the ``wg_data`` inputs into the
-workgroup-entry registers, which the bank-group change does not touch. At
-the top it runs from the partition's ``avail_run`` output into
-``u_select/avail_run_q``. The top's hold
-repair keeps 30 ps of setup, so it leaves hold below its 25 ps target where
-setup is short. Flat timing of the two levels fails hold at FF by 0.6 ps on
-that same path (signoff/pending), so the ECOs start with no margin there.
+margins hold. In the partition the worst hold path runs from the
+``wg_data`` inputs into the workgroup-entry registers, which the
+bank-group change does not touch. At the top it runs from
+``u_dispatch/work_dim_y_log[3]_reg`` to ``u_select/wg_data[303]_reg``,
+whose gated subtree is clocked 58 ps later; the paths from the partitions'
+outputs keep 19.7 ps in flat timing. The top's worst slew sits at the far
+end of the 160 um net ``work_waves[0]``, which the last detailed route
+made 41 ps slower than in run ``clean-3``: an ECO must not reroute it. Flat
+setup at SS is thinnest on the retire inputs of SIMD 2, which neither
+change touches.
 
 14. Late Changes
 ================

@@ -3,9 +3,9 @@
 .. Whole make signoff runs of revision B from clean checkouts
 .. ======================================================================
 
-====================================================
-Runs clean-2 and clean-3: Clean Builds of Revision B
-====================================================
+===================================================
+Runs clean-2 to clean-4: Clean Builds of Revision B
+===================================================
 
 Each run is one ``make signoff`` from a clean clone of the named commit,
 with ``build/`` linked to an empty folder and an empty ``HOME``. It builds
@@ -139,7 +139,74 @@ round the last balance toward leaving the partitions late, where their
 inputs have hold to spare, and to repair the partitions' outputs at the top
 to a margin that covers the difference between the model and the netlist.
 
-5. Not Done
+5. Run clean-4
+==============
+
+Run ``clean-4`` built commit 92f3c6d, which widens the top's hold repair on
+the registers that capture from the partitions' outputs (Specification,
+section 12.2): in the flow's sessions they get 22 ps of hold uncertainty,
+the constraints' 10 ps and 12 ps more. It is the release build: its
+``make signoff`` ran both revisions, the project's own scripts and the
+hand-off, from a clean clone with ``build/`` linked to an empty folder.
+
+The partition came out identical to run ``clean-3`` (20,762 placed cells,
+the same figures in every check). The top changed only in its hold
+repair. The tree stage found the same 84 capture registers::
+
+    [INFO FLW-0084] 84 registers capture from 2860 block outputs, hold uncertainty 22 ps there.
+
+and its repair rounds put in 163, 59 and 124 hold buffers in functional
+mode where run ``clean-3`` put in 153, 68 and 98. The last balance closed a
+larger gap, with the same two stages, to 2 ps::
+
+    [INFO FLW-0082] Trees 48 ps apart, 2 stages of 22.3 ps ahead of the top's registers.
+    [INFO FLW-0075] Top registers at 506 ps, block registers at 504 ps.
+
+Both levels sign off::
+
+    SIGNOFF PASS wla_simd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wla_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=================================== ================= ================= ==========
+Figure                              clean-3           clean-4           Limit
+=================================== ================= ================= ==========
+Top setup slack, SS                 +0.020 ns         +0.023 ns         >= 0
+Top hold slack, FF                  +0.010 ns         +0.007 ns         >= 0
+Top worst slew, SS                  279 ps            320 ps (319.9)    320 ps
+Top clock-pin slew, TT              37.2 ps           34.3 ps           60 ps
+Top insertion delay and skew, SS    505 ps, 148 ps    506 ps, 146 ps    no bar
+Top port skew, SS                   11.7 ps           15.3 ps           55.6 ps
+Top IR drop, VDD and VSS            0.904%, 1.006%    0.904%, 0.984%    1.5%
+Both levels' IR drop, VDD and VSS   1.558%, 1.775%    1.558%, 1.754%    3%
+Top placed cells                    34,343            34,704            \-
+=================================== ================= ================= ==========
+
+The top's worst hold path at FF is now inside the top, from
+``u_dispatch/work_dim_y_log[3]_reg`` to ``u_select/wg_data[303]_reg``,
+whose gated subtree is clocked 58 ps later. The worst slew is on
+``place7128/A``, at the far end of the 160 um net ``work_waves[0]`` from
+``u_dispatch/_1003_``. The flow's own extraction reads the same 319.9 ps
+there, against 278.9 ps in run ``clean-3``, on the same net with 37.3 fF of
+wire instead of 35.4 fF: the finishing stage's repair judged the net
+before its last detailed route. The slew therefore passes by 0.1 ps, and
+an ECO that reroutes that net would break it.
+
+Flat timing now passes at both corners::
+
+    PASS setup/SS/all_paths: +5.0 ps (at least 0), simd2_ret_slot[1] to u_simd2/u_wave_table/ret_valid_q_reg/D
+    PASS hold/SS/all_paths: +26.7 ps (at least 0), u_simd0/u_vgpr_alloc/high_longest_q[1]_reg/QN to u_simd0/u_wg_queue/entry1_data_q[131]_reg/SI
+    PASS hold/FF/partition_to_top: +19.7 ps (at least 0), u_simd0/u_vgpr_alloc/avail_run[5]_reg/QN to u_select/avail_run_q[5]_reg/D
+    PASS hold/FF/all_paths: +6.7 ps (at least 0), u_dispatch/work_dim_y_log[3]_reg/QN to u_select/wg_data[303]_reg/D
+    PASS clock_arrival/SS: ... partitions minus top: -5.2 +6.9 +4.0 -3.5 ps
+    PASS clock_arrival/FF: ... partitions minus top: +7.3 +16.5 +12.8 +6.9 ps
+
+Hold from the partitions' outputs rose from -0.6 to +19.7 ps at FF. Setup at
+SS on the retire inputs fell from +17.1 to +5.0 ps, since the partitions'
+registers now sit up to 7 ps after the top's at SS. The four-state check,
+the scan shift through 2,376 and 12,182 flops, the targets and the ECO
+names passed, and each damaged input failed as it must.
+
+6. Not Done
 ===========
 
 The fix of section 4 was not run: a further whole build did not fit before

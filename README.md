@@ -13,16 +13,16 @@ SRAM macros.
 
 ![Top level after routing: four partitions along the south edge, the top's logic and SRAMs in the north band](runs/wla_top_final.png)
 
-**Status: both levels of the base revision (revision B) give `SIGNOFF
-PASS` in one whole `make signoff` from a clean checkout (run `clean-3`),
-and flat timing of the two levels fails hold at FF by 0.6 ps on one
-partition output, so the base revision is not yet signed off.** The
-project's other scripts pass on that run: the four-state check, the scan
-shift through every chain, the targets and the ECO names. The flat-timing
-miss stands in `signoff/pending` with its cause (record `clean-builds`).
-Both late changes are made as ECO scripts on the routed databases of
-`clean-3` (Specification, section 14.3), with the status given below the
-table. Release 1.0 has not been made.
+**Status: the base revision (revision B) is signed off. One whole `make
+signoff` from a clean checkout of 92f3c6d (run `clean-4`) gives `SIGNOFF
+PASS` at both levels, and every project script passes on it: the four-state
+check, the scan shift through every chain, flat timing of the top with its
+four partitions at SS and FF, the targets and the ECO names.** That run's
+ECO part stopped on two faults of the ECO scripts, which commits 623e4d5
+and 404671b fix. The ECO revision was then built on the databases of
+`clean-4` and signed off at both levels (run `eco-2`, status below the
+table). Release 1.0 has not been made: it needs one more whole `make
+signoff` of the release commit, which has not been run.
 
 ## Targets and results
 
@@ -34,34 +34,34 @@ power and the drop that follows from it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.111 ns, slack >= 0 | +0.085 ns | `clean-3` |
-| Hold at FF, partition | slack >= 0 | +0.012 ns | `clean-3` |
-| Core clock, setup at SS, top | 1.111 ns, slack >= 0 | +0.020 ns | `clean-3` |
-| Hold at FF, top | slack >= 0 | +0.010 ns | `clean-3` |
-| Flat timing, top with its partitions | slack >= 0 | **missed**: hold -0.6 ps at FF on a partition output (pending); setup +17.1 ps at SS | `clean-3` |
-| Partition and top registers on one mean clock arrival (R11) | none given | partitions 10 to 26 ps before the top at SS, from 12 ps before to 3 ps after it at FF | `clean-3` |
-| Slew, top | 320 ps | 279 ps | `clean-3` |
-| Clock-pin slew, partition and top | 60 ps | 28.8 ps and 37.2 ps at TT | `clean-3` |
-| Clock insertion delay and skew, top | none given | 505 ps, 148 ps at SS | `clean-3` |
-| Port registers from the mean clock arrival, partition | 5% of the period (55.6 ps) | 18.0 ps at SS | `clean-3` |
-| Static IR drop, partition share | 1.5% | VDD 0.655%, VSS 0.769% | `clean-3` |
-| Static IR drop, top share | 1.5% | VDD 0.904%, VSS 1.006% | `clean-3` |
-| Static IR drop, both levels | 3% per rail | VDD 1.558%, VSS 1.775% | `clean-3` |
-| Channels between partitions | at most 10 um | 4.32 um | `clean-3` |
-| Bench runs on the RTL | every run passes | 12 of 12 sign-off runs pass, `+test=junk_retire` among them | `clean-3` |
+| Core clock, setup at SS, partition | 1.111 ns, slack >= 0 | +0.085 ns | `clean-4` |
+| Hold at FF, partition | slack >= 0 | +0.012 ns | `clean-4` |
+| Core clock, setup at SS, top | 1.111 ns, slack >= 0 | +0.023 ns | `clean-4` |
+| Hold at FF, top | slack >= 0 | +0.007 ns | `clean-4` |
+| Flat timing, top with its partitions | slack >= 0 | setup +5.0 ps at SS, hold +6.7 ps at FF (+19.7 ps from the partitions' outputs) | `clean-4` |
+| Partition and top registers on one mean clock arrival (R11) | none given | partitions from 5.2 ps before to 6.9 ps after the top at SS, 6.9 to 16.5 ps after it at FF | `clean-4` |
+| Slew, top | 320 ps | 319.9 ps, at the far end of one 160 um net (record `clean-builds`) | `clean-4` |
+| Clock-pin slew, partition and top | 60 ps | 28.8 ps and 34.3 ps at TT | `clean-4` |
+| Clock insertion delay and skew, top | none given | 506 ps, 146 ps at SS | `clean-4` |
+| Port registers from the mean clock arrival, partition | 5% of the period (55.6 ps) | 18.0 ps at SS | `clean-4` |
+| Static IR drop, partition share | 1.5% | VDD 0.655%, VSS 0.769% | `clean-4` |
+| Static IR drop, top share | 1.5% | VDD 0.904%, VSS 0.984% | `clean-4` |
+| Static IR drop, both levels | 3% per rail | VDD 1.558%, VSS 1.754% | `clean-4` |
+| Channels between partitions | at most 10 um | 4.32 um | `clean-4` |
+| Bench runs on the RTL | every run passes | 12 of 12 sign-off runs pass, `+test=junk_retire` among them | `clean-4` |
 | Launch latency, uncontended | at most 14 cycles | 9 cycles (7 without LDS) | bench `+test=workload` |
 | Wave issue, lane cycles per wave | 96 / G cycles a wave, G from 8 to 16 | 6 cycles a wave at G = 16 | bench `+test=workload` |
 | ID lanes G | 8 to 16 | 16 | bench `+test=workload` |
-| Partition cells | about 24,000 (estimate) | 14,221 synthesized, 20,762 placed (192 spare) | `rtl-freeze`, `clean-3` |
-| Top cells | about 15,000 (estimate) | 23,106 synthesized, 34,343 placed (192 spare) | `rtl-freeze`, `clean-3` |
+| Partition cells | about 24,000 (estimate) | 14,221 synthesized, 20,762 placed (192 spare) | `rtl-freeze`, `clean-4` |
+| Top cells | about 15,000 (estimate) | 23,106 synthesized, 34,704 placed (192 spare) | `rtl-freeze`, `clean-4` |
 | Partition starting utilization | 46% | 46.1% | `rtl-freeze` |
 | Partition outline | about 2:1 | 191.376 x 96.66 um | `rtl-freeze` |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `clean-3` |
-| Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | `clean-3` |
-| Coverage, lines and branches | 90% | 100% at both levels | `clean-3` |
-| DRC, LVS, routing markers | none | none at either level (drc on the windows that `signoff` draws) | `clean-3` |
-| ECO cells added, partition and top | at most 150 each | 102 and 122 | `eco-1` |
-| ECO cells moved, partition and top | under 1% (207 and 343) | 0 and 0 | `eco-1` |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `clean-4` |
+| Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | `clean-4` |
+| Coverage, lines and branches | 90% | 100% at both levels | `clean-4` |
+| DRC, LVS, routing markers | none | none at either level (drc on the windows that `signoff` draws) | `clean-4` |
+| ECO cells added, partition and top | at most 150 each | 102 and 122 | `eco-2` |
+| ECO cells moved, partition and top | under 1% (207 and 343) | 0 and 0 | `eco-2` |
 
 ### ECO revision
 
