@@ -145,9 +145,9 @@ to a margin that covers the difference between the model and the netlist.
 Run ``clean-4`` built commit 92f3c6d, which widens the top's hold repair on
 the registers that capture from the partitions' outputs (Specification,
 section 12.2): in the flow's sessions they get 22 ps of hold uncertainty,
-the constraints' 10 ps and 12 ps more. It is the release build: its
-``make signoff`` ran both revisions, the project's own scripts and the
-hand-off, from a clean clone with ``build/`` linked to an empty folder.
+the constraints' 10 ps and 12 ps more. Its ``make signoff`` ran from a
+clean clone with ``build/`` linked to an empty folder. The base revision's
+part passed; the ECO part stopped at the top (section 6).
 
 The partition came out identical to run ``clean-3`` (20,762 placed cells,
 the same figures in every check). The top changed only in its hold
@@ -206,9 +206,34 @@ registers now sit up to 7 ps after the top's at SS. The four-state check,
 the scan shift through 2,376 and 12,182 flops, the targets and the ECO
 names passed, and each damaged input failed as it must.
 
-6. Not Done
+6. ECO Part of Run clean-4
+==========================
+
+The ECO partition gave ``SIGNOFF PASS wla_simd_eco: 30 passed``. The ECO
+top then failed twice:
+
+- ``make -j2`` started the top's ECO before the ECO partition's abstract
+  existed (ORD-0001), since only the GDS target of the top's grouped rule
+  waited for the partition's views. Commit 623e4d5 makes every output of
+  that rule wait for them.
+- Run by hand, the top's ECO stopped with FLW-0125 after its routing
+  rounds on one V5 cut-spacing marker of
+  ``u_csr/g_fence_sync[1].u_fence_sync/eco_net_92``, which lay beside the
+  held M6 nets ``net7925`` and ``net7928``. A marker on a via layer named
+  no held net, so no net was released. Commit 404671b releases held
+  signal nets within 0.5 um of such a marker on M2, M3, the marker's layer
+  and the metal layers above and below a via layer.
+
+``make signoff`` therefore ended with status 2. Run ``eco-2`` (record ECO
+Revision on the Base Databases, section 4) then built the ECO revision
+on ``clean-4``'s databases with the scripts of 404671b.
+
+7. Not Done
 ===========
 
-The fix of section 4 was not run: a further whole build did not fit before
-the ECOs had to start from this one. Drc was judged on the windows that
-signoff draws.
+- Drc was judged on the windows that signoff draws.
+- ``signoff run --record`` of the top of ``clean-4`` and of the ECO top
+  were under way when the machine was shut down, which emptied the build
+  folder; runs/signoff.csv holds no rows from ``clean-4``.
+- Release 1.0 needs one whole ``make signoff`` of the release commit with
+  both revisions, which ``clean-4`` did not give.

@@ -1,11 +1,12 @@
 .. ======================================================================
 .. eco-1.rst
-.. Both late changes as ECO scripts on the databases of run clean-3
+.. Both late changes as ECO scripts on the databases of runs clean-3
+.. and clean-4
 .. ======================================================================
 
-==============================================
-Run eco-1: ECO Revision on the Base Databases
-==============================================
+==========================================================
+Runs eco-1 and eco-2: ECO Revision on the Base Databases
+==========================================================
 
 Both late changes were made by ``make simd-eco``, ``make simd-eco-views``
 and ``make top-eco`` on copies of the routed databases of run ``clean-3``,
@@ -95,7 +96,44 @@ The targets passed, among them the drop of both levels, 1.440% on VDD and
   it lost the module hierarchy and with it the parasitics of about 1,000
   nets.
 
-4. Not Done
+4. Run eco-2
+============
+
+Run ``eco-2`` ran ``make top-eco`` at commit 404671b in the checkout of run
+``clean-4`` (record Clean Builds of Revision B, section 6), whose ECO
+partition had already signed off. Make rebuilt the partition's ECO from
+``clean-4``'s routed database as well, and it came out byte for byte the
+same as ``clean-4``'s (DEF, netlist and timing views; the SPEF differs only
+in its date line), so that run's ``SIGNOFF PASS wla_simd_eco`` stands for
+it.
+
+================================ =============== ===============
+Figure                           Partition       Top
+================================ =============== ===============
+Cells added (gates, flops, hold) 102 (95, 3, 4)  122 (83, 15, 24)
+Spare cells reused               52              18
+Cells removed                    5               45
+Cells moved                      0               0
+Nets rerouted                    296             278 (+4 released)
+Routing rounds                   2               2
+Script time                      493 s           907 s
+Flow setup slack at SS           +0.083 ns       +0.024 ns
+Flow hold slack at FF            +0.010 ns       +0.007 ns
+================================ =============== ===============
+
+The top's first routing round left one marker beside held nets, and the
+round released ``net7925``, ``net7928``, ``net7951`` and
+``u_csr/_0132_``; the second round was clean. The top's clock arrivals at
+SS moved by 0.12 ps on average and by 1.70 ps at most. ``make
+handoff-eco`` built every view, and the pin order of each level is the same
+in both revisions.
+
+The top's ``signoff run --record`` on its ECO configuration was under way
+when the machine was shut down, which emptied the build folder; it has no
+verdict. ``make checks-eco`` was not run on
+``eco-2``.
+
+5. Not Done
 ===========
 
 The patch generator compares the two netlists by simulation and by each

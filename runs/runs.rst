@@ -201,3 +201,23 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 2,520, \-
      - ECO Revision on the Base Databases
+   * - clean-4
+     - both
+     - GDS of both levels by one ``make signoff`` from a clean checkout of 92f3c6d, both sign-off runs and the project's scripts (SIGNOFF PASS at both levels; flat timing passes), SIGNOFF PASS wla_simd_eco; stopped at the ECO top on two script faults
+     - +0.085, +0.023
+     - 0
+     - +0.012, +0.007
+     - 0
+     - 0
+     - 2,510, not recorded
+     - Clean Builds of Revision B
+   * - eco-2
+     - both
+     - ``make top-eco`` and ``make handoff-eco`` at 404671b on the databases of clean-4 (ECO partition rebuilt byte for byte); the ECO top's sign-off had no verdict when the machine was shut down
+     - +0.083, +0.024 (flow)
+     - \-
+     - +0.010, +0.007 (flow)
+     - 0
+     - 0 (flow)
+     - \-
+     - ECO Revision on the Base Databases

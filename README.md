@@ -18,11 +18,12 @@ signoff` from a clean checkout of 92f3c6d (run `clean-4`) gives `SIGNOFF
 PASS` at both levels, and every project script passes on it: the four-state
 check, the scan shift through every chain, flat timing of the top with its
 four partitions at SS and FF, the targets and the ECO names.** That run's
-ECO part stopped on two faults of the ECO scripts, which commits 623e4d5
-and 404671b fix. The ECO revision was then built on the databases of
-`clean-4` and signed off at both levels (run `eco-2`, status below the
-table). Release 1.0 has not been made: it needs one more whole `make
-signoff` of the release commit, which has not been run.
+ECO part stopped on two faults
+of the ECO scripts, which commits 623e4d5 and 404671b fix. The ECO revision
+was then built on the databases of `clean-4` (run `eco-2`); its top's
+sign-off had not ended when the machine was shut down, which emptied its
+build folder (status below the table). Release 1.0 has not been made: it needs
+one more whole `make signoff` of the release commit.
 
 ## Targets and results
 
@@ -65,17 +66,22 @@ power and the drop that follows from it.
 
 ### ECO revision
 
-Both late changes are ECO scripts on the routed databases of run `clean-3`
-(record `eco-1`). The partition's bank-group ECO adds 102 cells (52 spare
-gates reused), moves none, and gives `SIGNOFF PASS wla_simd_eco`, with
-equivalence to the patched RTL and the `[frozen]` table. The top carries
-both changes in one script, which adds 122 cells and moves none
-and gives `SIGNOFF PASS wla_top_eco`. On the ECO revision the four-state check, the targets and the scan
-shift through the extended chains (2,379 and 12,209 flops) pass, and flat
-timing fails hold at FF by 0.4 ps on the base revision's path
-(`signoff/pending`). `make handoff` builds every view of both revisions.
-Release 1.0 needs one whole `make signoff` of both revisions from a clean
-checkout, which has not been run.
+Both late changes are ECO scripts on the routed databases of the base
+revision. Run `eco-2` ran them on the databases of `clean-4` with the
+scripts of 404671b (record `eco-2`). The partition's bank-group ECO adds 102
+cells (52 spare gates reused), moves none, takes 493 s, and gives `SIGNOFF
+PASS wla_simd_eco` in `clean-4`, with equivalence to the patched RTL and the
+`[frozen]` table; `eco-2` rebuilt it byte for byte (the SPEF differs only in
+its date). The top carries both changes in one script, which adds 122 cells
+(18 spare gates reused), moves none and takes 907 s. The top ECO's sign-off
+and the project's scripts on the ECO revision (`make checks-eco`) were not
+run to their end on `eco-2`: the machine was shut down before they ended,
+which emptied the build folder. On the earlier ECO revision of run `clean-3` (record `eco-1`) they
+gave `SIGNOFF PASS wla_top_eco`, and flat timing failed hold at FF by 0.4 ps
+on the base revision's path, which `clean-4` closes in the base.
+`make handoff` builds every view of both revisions. Release 1.0 needs one
+whole `make signoff` of both revisions from a clean checkout, which has not
+yet run to its end.
 
 ## RTL freeze
 
@@ -130,10 +136,12 @@ signs off the ECO revision at both levels (`signoff/wla_simd_eco.toml`,
 checks-eco`), and writes the hand-off views. Only `SIGNOFF PASS` at every
 level with every script passing is sign-off.
 
-Run `clean-3` ran the base revision's part of it from a clean checkout of
-820d9e0 in 2 h 38 min with the partition's sign-off beside the top's build
-(record `clean-builds`). The ECO part was added after that run and has been
-run stage by stage on its databases, not yet as part of one whole run.
+Run `clean-4` ran it from a clean checkout of 92f3c6d (record
+`clean-builds`): the base revision's part took 2 h 40 min, with the
+partition's sign-off beside the top's build, and passed. Its ECO part gave
+`SIGNOFF PASS wla_simd_eco` and then stopped at the top's ECO on two faults
+of the scripts (a missing dependency in the Makefile, and a routing marker
+beside held nets), which 623e4d5 and 404671b fix.
 
     make handoff
 
