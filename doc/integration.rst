@@ -58,8 +58,8 @@ The following table gives the run that made each revision's databases.
 =============== ============================= ==============================
 Revision        Partition                     Top level
 =============== ============================= ==============================
-Base (B)        ``clean-4``                   ``clean-4``
-ECO             ``eco-2``, on ``clean-4``     ``eco-2``, on ``clean-4``
+Base (B)        ``clean-5``                   ``clean-5``
+ECO             ``clean-5``                   ``clean-5``
 =============== ============================= ==============================
 
 The SRAMs have typical views only. Every figure that rests on them is an
@@ -143,7 +143,7 @@ own registers. Both levels assume that these two means coincide. The
 partition's views stage writes its mean register latency beside each
 timing model, and the top's clock tree puts each partition's clock pin that
 much ahead of the top's registers. The following table gives the figures of
-runs ``clean-4`` and ``eco-2``.
+run ``clean-5``.
 
 =================================== ========== ========== ==========
 Partition mean register latency     SS         TT         FF
@@ -152,7 +152,7 @@ Base revision                       203.9 ps   158.9 ps   134.4 ps
 ECO revision                        204.2 ps   159.1 ps   134.6 ps
 =================================== ========== ========== ==========
 
-In run ``clean-4`` flat timing measured the partitions' registers from
+In run ``clean-5`` flat timing measured the partitions' registers from
 5.2 ps before to 6.9 ps after the top's at SS, and 6.9 to 16.5 ps after
 them at FF, so a chip that times the partition alone should allow for that
 offset on the partition's ports.

@@ -832,7 +832,7 @@ The ECOs add cells and reroute nets inside a grid, a clock tree and a scan
 order that stay as the base revision built them. Each ECO must leave every
 figure below within its limit, so the margin of the base revision is what
 the ECOs get. The following table gives the margins of run ``clean-4`` at
-sign-off.
+sign-off; run ``clean-5`` gave the same figures.
 
 ======================================= ================ ============== ===========
 Figure                                  Limit            Base revision  Margin

@@ -236,4 +236,5 @@ on ``clean-4``'s databases with the scripts of 404671b.
   were under way when the machine was shut down, which emptied the build
   folder; runs/signoff.csv holds no rows from ``clean-4``.
 - Release 1.0 needs one whole ``make signoff`` of the release commit with
-  both revisions, which ``clean-4`` did not give.
+  both revisions, which ``clean-4`` did not give; run ``clean-5`` (record
+  Release 1.0) gave it.

@@ -138,5 +138,5 @@ verdict. ``make checks-eco`` was not run on
 
 The patch generator compares the two netlists by simulation and by each
 sink's inputs; it is not a proof. Sign-off's equivalence check is the
-proof. The ECO revision has not been built inside one whole ``make
-signoff`` from a clean checkout.
+proof. Run ``clean-5`` (record Release 1.0) built and signed off the ECO
+revision inside one whole ``make signoff`` from a clean checkout.

@@ -221,3 +221,13 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0 (flow)
      - \-
      - ECO Revision on the Base Databases
+   * - clean-5
+     - both, both revisions
+     - GDS of both levels and both ECOs by one ``make signoff`` from a clean checkout of f8ecfca, the four sign-off runs (SIGNOFF PASS at all four), the project's scripts on both revisions (all pass), the hand-off views, and ``signoff run --release`` at all four configurations (SIGNOFF PASS): release 1.0
+     - +0.085, +0.023 (base); +0.085, +0.023 (ECO)
+     - 0
+     - +0.012, +0.007 (base); +0.011, +0.007 (ECO)
+     - 0
+     - 0
+     - 2,510, 4,007 (base); 2,519, 4,018 (ECO)
+     - Release 1.0

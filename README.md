@@ -13,75 +13,87 @@ SRAM macros.
 
 ![Top level after routing: four partitions along the south edge, the top's logic and SRAMs in the north band](runs/wla_top_final.png)
 
-**Status: the base revision (revision B) is signed off. One whole `make
-signoff` from a clean checkout of 92f3c6d (run `clean-4`) gives `SIGNOFF
-PASS` at both levels, and every project script passes on it: the four-state
-check, the scan shift through every chain, flat timing of the top with its
-four partitions at SS and FF, the targets and the ECO names.** That run's
-ECO part stopped on two faults
-of the ECO scripts, which commits 623e4d5 and 404671b fix. The ECO revision
-was then built on the databases of `clean-4` (run `eco-2`); its top's
-sign-off had not ended when the machine was shut down, which emptied its
-build folder (status below the table). Release 1.0 has not been made: it needs
-one more whole `make signoff` of the release commit.
+**Release 1.0 is the build of commit f8ecfca, both revisions.** One whole
+`make signoff` from a clean checkout of that commit (run `clean-5`, record
+Release 1.0) gives `SIGNOFF PASS` at both levels of the base revision
+(`wla_simd`, `wla_top`) and of the ECO revision (`wla_simd_eco`,
+`wla_top_eco`), and every project script passes on both revisions: the
+four-state check, the scan shift through every chain, flat timing of the
+top with its four partitions at SS and FF, the targets and the ECO names.
+`signoff run --release` gives `SIGNOFF PASS` at each of the four
+configurations on that run's databases, and `make handoff` built every view.
+The commits after f8ecfca change only the documents, the run records and
+`signoff/pending`, which is now empty: its two rows on flat timing were the
+project's own items, which run `clean-5` passes. What is open is listed under "Open at release 1.0" below.
 
 ## Targets and results
 
 The following table gives each target of the requirements against the
-measured result and the run that gave it (runs are recorded in `runs/`).
-Figures come from the commit that adds them to `runs/`. Paths through the
-SRAMs rest on their typical-only views and are estimates, as are the SRAMs'
-power and the drop that follows from it.
+figures of run `clean-5` for both revisions, unless another run is named
+(runs are recorded in `runs/`). Paths through the SRAMs rest on their
+typical-only views and are estimates, as are the SRAMs' power and the drop
+that follows from it.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.111 ns, slack >= 0 | +0.085 ns | `clean-4` |
-| Hold at FF, partition | slack >= 0 | +0.012 ns | `clean-4` |
-| Core clock, setup at SS, top | 1.111 ns, slack >= 0 | +0.023 ns | `clean-4` |
-| Hold at FF, top | slack >= 0 | +0.007 ns | `clean-4` |
-| Flat timing, top with its partitions | slack >= 0 | setup +5.0 ps at SS, hold +6.7 ps at FF (+19.7 ps from the partitions' outputs) | `clean-4` |
-| Partition and top registers on one mean clock arrival (R11) | none given | partitions from 5.2 ps before to 6.9 ps after the top at SS, 6.9 to 16.5 ps after it at FF | `clean-4` |
-| Slew, top | 320 ps | 319.9 ps, at the far end of one 160 um net (record `clean-builds`) | `clean-4` |
-| Clock-pin slew, partition and top | 60 ps | 28.8 ps and 34.3 ps at TT | `clean-4` |
-| Clock insertion delay and skew, top | none given | 506 ps, 146 ps at SS | `clean-4` |
-| Port registers from the mean clock arrival, partition | 5% of the period (55.6 ps) | 18.0 ps at SS | `clean-4` |
-| Static IR drop, partition share | 1.5% | VDD 0.655%, VSS 0.769% | `clean-4` |
-| Static IR drop, top share | 1.5% | VDD 0.904%, VSS 0.984% | `clean-4` |
-| Static IR drop, both levels | 3% per rail | VDD 1.558%, VSS 1.754% | `clean-4` |
-| Channels between partitions | at most 10 um | 4.32 um | `clean-4` |
-| Bench runs on the RTL | every run passes | 12 of 12 sign-off runs pass, `+test=junk_retire` among them | `clean-4` |
-| Launch latency, uncontended | at most 14 cycles | 9 cycles (7 without LDS) | bench `+test=workload` |
-| Wave issue, lane cycles per wave | 96 / G cycles a wave, G from 8 to 16 | 6 cycles a wave at G = 16 | bench `+test=workload` |
-| ID lanes G | 8 to 16 | 16 | bench `+test=workload` |
-| Partition cells | about 24,000 (estimate) | 14,221 synthesized, 20,762 placed (192 spare) | `rtl-freeze`, `clean-4` |
-| Top cells | about 15,000 (estimate) | 23,106 synthesized, 34,704 placed (192 spare) | `rtl-freeze`, `clean-4` |
-| Partition starting utilization | 46% | 46.1% | `rtl-freeze` |
-| Partition outline | about 2:1 | 191.376 x 96.66 um | `rtl-freeze` |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `clean-4` |
-| Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | `clean-4` |
-| Coverage, lines and branches | 90% | 100% at both levels | `clean-4` |
-| DRC, LVS, routing markers | none | none at either level (drc on the windows that `signoff` draws) | `clean-4` |
-| ECO cells added, partition and top | at most 150 each | 102 and 122 | `eco-2` |
-| ECO cells moved, partition and top | under 1% (207 and 343) | 0 and 0 | `eco-2` |
+| Core clock, setup at SS, partition | 1.111 ns, slack >= 0 | +0.085 ns | +0.085 ns |
+| Hold at FF, partition | slack >= 0 | +0.012 ns | +0.011 ns |
+| Core clock, setup at SS, top | 1.111 ns, slack >= 0 | +0.023 ns | +0.023 ns |
+| Hold at FF, top | slack >= 0 | +0.007 ns | +0.007 ns |
+| Flat timing, top with its partitions | slack >= 0 | setup +5.0 ps at SS, hold +6.7 ps at FF (+19.7 ps from the partitions' outputs) | setup +5.5 ps, hold +7.2 ps (+19.6 ps) |
+| Partition and top registers on one mean clock arrival (R11) | none given | partitions from 5.2 ps before to 6.9 ps after the top at SS, 6.9 to 16.5 ps after it at FF | the same |
+| Slew, top | 320 ps | 319.9 ps, at the far end of one 160 um net (record Clean Builds of Revision B) | 319.9 ps |
+| Slew, partition | 320 ps | 287 ps | 287 ps |
+| Clock-pin slew, partition and top | 60 ps | 28.8 ps and 34.3 ps at TT | 28.8 ps and 34.3 ps |
+| Clock insertion delay and skew, top | none given | 506 ps, 146 ps at SS | 506 ps, 146 ps |
+| Port registers from the mean clock arrival, partition | 5% of the period (55.6 ps) | 18.0 ps at SS | 18.0 ps |
+| Static IR drop, partition share | 1.5% | VDD 0.655%, VSS 0.769% | VDD 0.537%, VSS 0.590% |
+| Static IR drop, top share | 1.5% | VDD 0.904%, VSS 0.984% | VDD 0.903%, VSS 0.963% |
+| Static IR drop, both levels | 3% per rail | VDD 1.558%, VSS 1.754% | VDD 1.440%, VSS 1.553% |
+| Channels between partitions | at most 10 um | 4.32 um | 4.32 um |
+| Bench runs on the RTL | every run passes | 12 of 12 sign-off runs pass, `+test=junk_retire` among them | every run of the patched bench passes |
+| Launch latency, uncontended | at most 14 cycles | 9 cycles (7 without LDS) | 9 cycles |
+| Wave issue, lane cycles per wave | 96 / G cycles a wave, G from 8 to 16 | 6 cycles a wave at G = 16 | the same |
+| ID lanes G | 8 to 16 | 16 | 16 |
+| Partition cells | about 24,000 (estimate) | 14,221 synthesized, 20,762 placed (192 spare) | 14,326 synthesized, 20,859 placed |
+| Top cells | about 15,000 (estimate) | 23,106 synthesized, 34,704 placed (192 spare) | 23,259 synthesized, 34,781 placed |
+| Partition starting utilization | 46% | 46.1% (record `rtl-freeze`) | frozen |
+| Partition outline | about 2:1 | 191.376 x 96.66 um (record `rtl-freeze`) | frozen |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | 0% |
+| Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | the same |
+| Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels |
+| DRC, LVS, routing markers | none | none at either level (drc on the windows that `signoff` draws) | none |
+| ECO cells added, partition and top | at most 150 each | \- | 102 and 122 |
+| ECO cells moved, partition and top | under 1% (207 and 343) | \- | 0 and 0 |
 
 ### ECO revision
 
-Both late changes are ECO scripts on the routed databases of the base
-revision. Run `eco-2` ran them on the databases of `clean-4` with the
-scripts of 404671b (record `eco-2`). The partition's bank-group ECO adds 102
-cells (52 spare gates reused), moves none, takes 493 s, and gives `SIGNOFF
-PASS wla_simd_eco` in `clean-4`, with equivalence to the patched RTL and the
-`[frozen]` table; `eco-2` rebuilt it byte for byte (the SPEF differs only in
-its date). The top carries both changes in one script, which adds 122 cells
-(18 spare gates reused), moves none and takes 907 s. The top ECO's sign-off
-and the project's scripts on the ECO revision (`make checks-eco`) were not
-run to their end on `eco-2`: the machine was shut down before they ended,
-which emptied the build folder. On the earlier ECO revision of run `clean-3` (record `eco-1`) they
-gave `SIGNOFF PASS wla_top_eco`, and flat timing failed hold at FF by 0.4 ps
-on the base revision's path, which `clean-4` closes in the base.
-`make handoff` builds every view of both revisions. Release 1.0 needs one
-whole `make signoff` of both revisions from a clean checkout, which has not
-yet run to its end.
+Both late changes are ECO scripts on the base revision's routed databases
+(Archway-WLA Specification, section 14). In run `clean-5` the partition's
+bank-group ECO adds 102 cells (95 gates, 3 flops, 4 hold buffers; 52 spare
+gates reused), moves none and takes 576 s; the top carries both changes in
+one script, which adds 122 cells (83 gates, 15 flops, 24 hold buffers; 18
+spare gates reused), moves none and takes 1,067 s (both beside other runs).
+Each ECO sign-off proves equivalence to the patched RTL and passes its
+`[frozen]` table against the base revision's routed database (ports, pins,
+pin order, outline, clock tree and placement, with the listed exceptions)
+and its goals on `cells_added` and `cells_moved`. The scan shift runs
+through the extended chains (2,379 and 12,209 flops).
+
+### Open at release 1.0
+
+- Margins that an ECO or a metal-only change could use up (Archway-WLA
+  Specification, section 13.2): the top's worst slew passes by 0.1 ps on
+  one 160 um net (`work_waves[0]`), flat setup at SS passes by 5.0 ps on
+  the partitions' retire inputs, and hold at FF at the top by 6.7 ps.
+- The flow's last hold repair at the top runs after the last clock
+  balance on estimated parasitics that new nets lack (EST-0027), and about
+  15 ps are lost between its target and the final hold.
+- Drc is judged on the windows that `signoff` draws, not the whole layout.
+- The ECO top's detailed routing is not repeatable to the marker between
+  runs (record Release 1.0, section 4).
+- Four mutant survivors are argued, not proved (records Mutant Survivors
+  Answered and Survivors Rechecked).
 
 ## RTL freeze
 
@@ -136,12 +148,17 @@ signs off the ECO revision at both levels (`signoff/wla_simd_eco.toml`,
 checks-eco`), and writes the hand-off views. Only `SIGNOFF PASS` at every
 level with every script passing is sign-off.
 
-Run `clean-4` ran it from a clean checkout of 92f3c6d (record
-`clean-builds`): the base revision's part took 2 h 40 min, with the
-partition's sign-off beside the top's build, and passed. Its ECO part gave
-`SIGNOFF PASS wla_simd_eco` and then stopped at the top's ECO on two faults
-of the scripts (a missing dependency in the Makefile, and a routing marker
-beside held nets), which 623e4d5 and 404671b fix.
+Run `clean-5` (record Release 1.0) ran it from a clean checkout of
+f8ecfca in 4 h 7 min: 2 h 36 min for the base revision, with the
+partition's sign-off beside the top's build, and 1 h 31 min for the ECO
+revision and the hand-off.
+
+    signoff run --release -j 7 --out build/release/LEVEL signoff/LEVEL.toml
+
+This is the release run of one configuration (`wla_simd`, `wla_top`,
+`wla_simd_eco`, `wla_top_eco`) on the databases that `make signoff` built.
+Each needs its own `--out` folder, since a run empties its folder. The
+release of run `clean-5` ran all four and each gave `SIGNOFF PASS`.
 
     make handoff
 
