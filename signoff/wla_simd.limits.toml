@@ -43,3 +43,9 @@ max = 96
 [[goal]]
 figure = "die_area_um2"
 max = 18500
+
+# Area recovery of release 1.1: standard-cell area about 5% under
+# release 1.0 (2,510 um2)
+[[goal]]
+figure = "cell_area_um2"
+max = 2375

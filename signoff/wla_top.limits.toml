@@ -73,3 +73,9 @@ max = 96
 [[goal]]
 figure = "die_area_um2"
 max = 124300
+
+# Area recovery of release 1.1: standard-cell area about 5% under
+# release 1.0 (4,007 um2)
+[[goal]]
+figure = "cell_area_um2"
+max = 3800
