@@ -38,7 +38,7 @@ FLOW_LIB    := $(wildcard flow/lib/*.tcl)
         simd-synth simd-floorplan simd-place simd-views \
         top-synth top-floorplan top-place \
         simd-cts simd-route simd-final top-cts top-route top-final \
-        check-floorplan check-floorplan-cases bench model-check xcheck \
+        check-floorplan check-floorplan-cases check-chain-order check-chain-order-top bench model-check xcheck \
         scan-check scan-check-final flat-timing flat-timing-broken \
         check-targets check-targets-broken check-names check-names-broken \
         pictures ci signoff clean
@@ -104,11 +104,18 @@ build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl $(FLOW_LIB)
 	@grep -h "FLW-006[347]\|GRT-0018" build/$*/logs/5_route.log
 	LEVEL=$* STAGE=5_route $(PICTURE) flow/picture.tcl > build/$*/logs/5_route_picture.log 2>&1
 
+# Two finishing rounds (flow/finish.tcl): the first repairs on the route
+# stage's extraction, the second on the extraction of the first's routing
+build/%/5_3_repair.odb build/%/5_3_repair.spef &: build/%/5_route.odb flow/finish.tcl $(FLOW_LIB)
+	LEVEL=$* ROUND=1 $(BACKEND) flow/finish.tcl > build/$*/logs/5_3_repair.log 2>&1 \
+	    || { grep -E "ERROR|Error" build/$*/logs/5_3_repair.log; exit 1; }
+	@grep -h "FLW-006[348]\|FLW-008[78]" build/$*/logs/5_3_repair.log
+
 build/%/6_final.odb build/%/6_final.v build/%/6_final.spef build/%/6_final.gds &: \
-        build/%/5_route.odb flow/finish.tcl $(FLOW_LIB)
-	LEVEL=$* $(BACKEND) flow/finish.tcl > build/$*/logs/6_final.log 2>&1 \
+        build/%/5_3_repair.odb build/%/5_3_repair.spef flow/finish.tcl $(FLOW_LIB)
+	LEVEL=$* ROUND=2 $(BACKEND) flow/finish.tcl > build/$*/logs/6_final.log 2>&1 \
 	    || { grep -E "ERROR|Error" build/$*/logs/6_final.log; exit 1; }
-	@grep -h "FLW-006[348]" build/$*/logs/6_final.log
+	@grep -h "FLW-006[348]\|FLW-008[78]" build/$*/logs/6_final.log
 	LEVEL=$* STAGE=6_final $(PICTURE) flow/picture.tcl > build/$*/logs/6_final_picture.log 2>&1
 
 # One corner a session, so no model takes another corner's delays. The
@@ -149,6 +156,23 @@ check-floorplan-cases: $(SIMD)/3_place.odb
 	    grep -q "^FAIL $$check:" $$log || { echo "$$case: no FAIL $$check in $$log"; exit 1; }; \
 	    echo "$$case: FAIL $$check, as expected"; \
 	done
+
+# Chains in clock-tree order on the partition's tree, and a damaged
+# order that must fail
+check-chain-order: $(SIMD)/4_cts.odb
+	LEVEL=wla_simd $(OPENROAD) scripts/check_chain_order.tcl 2>&1 \
+	    | tee $(SIMD)/logs/check_chain_order.log | grep -E "^(PASS|FAIL|CHAIN)"
+	@log=$(SIMD)/logs/check_chain_order_case.log; \
+	if CASE=tests/cases/chain_order_leaf_order.tcl LEVEL=wla_simd $(OPENROAD) \
+	        scripts/check_chain_order.tcl > $$log 2>&1; then \
+	    echo "check-chain-order: the check passed a damaged chain order"; exit 1; \
+	fi; \
+	grep -q "^FAIL leaf_order/" $$log || { echo "check-chain-order: no FAIL leaf_order in $$log"; exit 1; }; \
+	echo "tests/cases/chain_order_leaf_order.tcl: FAIL leaf_order, as expected"
+
+check-chain-order-top: $(TOP)/4_cts.odb
+	LEVEL=wla_top $(OPENROAD) scripts/check_chain_order.tcl 2>&1 \
+	    | tee $(TOP)/logs/check_chain_order.log | grep -E "^(PASS|FAIL|CHAIN)"
 
 bench:
 	$(SIGNOFF) run signoff/wla_top.toml --only design,bench
@@ -278,7 +302,7 @@ pictures: $(SIMD)/6_final.odb $(TOP)/6_final.odb
 # ----------------------------------------------------------------------
 # Model and four-state checks, then bench, coverage and mutants at both
 # levels, then both netlists, the partition's placement with its floorplan
-# check, the early sign-off of both levels, and the design and bench checks
+# check and its clock tree with the chain order check, the early sign-off of both levels, and the design and bench checks
 # of the ECO revision at both levels. Every step runs even after a
 # failure, so one run shows all that failed.
 ci:
@@ -290,6 +314,7 @@ ci:
 	$(MAKE) simd-synth top-synth || failed="$$failed synth"; \
 	$(MAKE) simd-place || failed="$$failed simd-place"; \
 	$(MAKE) check-floorplan check-floorplan-cases || failed="$$failed check-floorplan"; \
+	$(MAKE) check-chain-order || failed="$$failed check-chain-order"; \
 	$(SIGNOFF) run signoff/wla_simd.toml --early $(SIMD)/3_place.odb || failed="$$failed simd-early"; \
 	$(SIGNOFF) run signoff/wla_top.toml --early $(TOP)/1_synth.v || failed="$$failed top-early"; \
 	$(MAKE) eco-src || failed="$$failed eco-src"; \
@@ -411,7 +436,8 @@ signoff:
 	rm -f build/signoff-simd.rc build/signoff-simd-eco.rc; status=0; \
 	$(MAKE) -j2 -k signoff-top || status=1; \
 	test "$$(cat build/signoff-simd.rc 2>/dev/null)" = 0 || { echo "wla_simd did not sign off"; status=1; }; \
-	$(MAKE) -k xcheck scan-check-final flat-timing check-targets check-names || status=1; \
+	$(MAKE) -k xcheck check-chain-order check-chain-order-top scan-check-final flat-timing \
+	    check-targets check-names || status=1; \
 	$(MAKE) -k flat-timing-broken check-targets-broken check-names-broken || status=1; \
 	$(MAKE) -j2 -k signoff-top-eco || status=1; \
 	test "$$(cat build/signoff-simd-eco.rc 2>/dev/null)" = 0 || { echo "wla_simd_eco did not sign off"; status=1; }; \

@@ -68,11 +68,22 @@ if {[info exists port_register_tolerance]} {
 }
 
 # ----------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------
+# With the tree in place, each clock's chains are stitched again in the
+# tree's order (scan_restitch_by_tree), before hold repair reads them
+source flow/lib/scan.tcl
+scan_restitch_by_tree $scan_chains
+estimate_parasitics -placement
+read_constraints $sdc_file
+report_backend_timing 4_cts_chains
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 repair_timing -setup -repair_tns 100
 
-repair_hold $hold_margin
+repair_hold $hold_margin_cts
 
 # ----------------------------------------------------------------------
 # Legalization

@@ -8,8 +8,20 @@ source flow/lib/backend.tcl
 # ----------------------------------------------------------------------
 # Database and constraints
 # ----------------------------------------------------------------------
+# The stage runs twice. The first round starts from the routed database
+# with the route stage's extraction, balances the trees a last time and
+# repairs; its result is routed, saved as 5_3_repair and extracted again.
+# The second starts from there and repairs once more only what misses on
+# the parasitics of that final routing, since the first round's new nets
+# had only wire-load estimates (EST-0027): in run clean-5 the top's hold
+# fell from the 25 ps it was repaired to to 7 ps, and one net's slew came
+# to 319.9 ps against 320. The second round then adds the filler and
+# writes the final database, netlist and GDS.
+set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 2}]
+set input_stage [expr {$round == 1 ? "5_route" : "5_3_repair"}]
+
 load_views $backend_corners
-read_db $build_dir/5_route.odb
+read_db $build_dir/$input_stage.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 
@@ -30,7 +42,7 @@ set_layer_adjustments $max_route_layer
 # congestion in a trial, so it is allowed there and left to the detailed
 # router.
 foreach corner $backend_corners {
-    read_spef -corner $corner $build_dir/5_route.spef
+    read_spef -corner $corner $build_dir/$input_stage.spef
 }
 read_constraints $sdc_file
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -52,14 +64,23 @@ set branch [branch_flops $branch_distance]
 set block_clock_gap [expr {[info exists block_clock_port] ? [level_block_clock_gap] : 0}]
 set block_clock_off [expr {[info exists block_clock_port] && abs($block_clock_gap) > $block_clock_tolerance}]
 
+# A round repairs when hold at FF or SS is more than 2 ps under the
+# margin that it repairs to, or a slew comes within 3% of its limit
+set hold_trigger [expr {($hold_margin - 2) / 1000.0}]
+set slew_trigger 0.03
+utl::info FLW 87 [format "Finishing round %d from %s: hold FF %.3f SS %.3f ns, slew within %.1f%% of its limit, %d slew and capacitance misses." \
+    $round $input_stage [slack_ns FF min] [slack_ns SS min] \
+    [expr {100.0 * [sta::max_slew_check_slack_limit]}] $electrical]
+
 set route_repair [expr {[info exists route_repair] ? $route_repair : 1}]
 set unroute_reach [expr {[info exists unroute_reach] ? $unroute_reach : 0}]
 if {!$route_repair} {
     report_backend_timing 6_1_no_repair
     utl::warn FLW 74 "Repair on extracted wires is off at this level, $electrical slew and capacitance misses stand."
 } elseif {$wide_leaves > 0 || [llength $branch] > 0 || $block_clock_off
-          || [slack_ns FF min] < 0 || [slack_ns SS min] < 0 || $electrical > 0} {
-    report_backend_timing 6_1_before_repair
+          || [slack_ns FF min] < $hold_trigger || [slack_ns SS min] < $hold_trigger
+          || $electrical > 0 || [sta::max_slew_check_slack_limit] < $slew_trigger} {
+    report_backend_timing 6_${round}_before_repair
     set before [placement_snapshot]
     global_route -start_incremental
     if {$block_clock_off} {
@@ -91,7 +112,21 @@ if {!$route_repair} {
 
     unroute_changed $before $unroute_reach
     global_route -end_incremental -allow_congestion
-    route_detailed $build_dir/reports/6_final_drc.rpt
+    route_detailed $build_dir/reports/6_${round}_drc.rpt
+} else {
+    utl::info FLW 88 "Finishing round $round repairs nothing."
+}
+
+# The first round ends with its routed database and its extraction
+if {$round == 1} {
+    save_stage 5_3_repair
+    extract_routed $build_dir/5_3_repair.spef
+    if {[info exists block_clock_port]} {
+        level_block_clock_gap
+    }
+    report_backend_timing 5_3_repair
+    report_cell_count 5_3_repair
+    exit
 }
 
 # ----------------------------------------------------------------------

@@ -7,13 +7,29 @@
 # corners are loaded in one session, so every repair sees both.
 set backend_corners {SS FF}
 
-# Hold is repaired to this margin, in ps like the kit's Liberty and the
-# SDC, because repair takes it in the library's time unit. Extraction of
-# the routed partition moved hold paths by up to 8 ps against global-route
-# wires, and hold inside the partition reads a few ps worse in flat
-# timing of the top than in the partition alone.
+# Hold repair targets, in ps like the kit's Liberty and the SDC, because
+# repair takes them in the library's time unit (Archway-WLA
+# Specification, section 13.2, Hold repair targets). The SDC's 10 ps of
+# hold uncertainty is the specification's allowance for the clock; a
+# target adds only what the parasitics of its stage can still move
+# before sign-off. The finishing rounds repair on extracted wires, and
+# their second round on the final routing, so their target covers the
+# difference between the flow's timer and sign-off's (under 1 ps in run
+# clean-5 at both levels), between the partition alone and flat timing
+# (flat read 2.2 ps better), and what an ECO's rerouting moves (0.5 ps in
+# run clean-5): 5 ps. The route stage repairs to the same target on
+# global-route wires, and the finishing rounds mend what extraction
+# moves. The tree stage repairs only what misses outright on placement
+# estimates, since every buffer it adds for a margin stays, whatever the
+# routed wires later give.
 if {![info exists hold_margin]} {
-    set hold_margin 15
+    set hold_margin 5
+}
+if {![info exists hold_margin_route]} {
+    set hold_margin_route $hold_margin
+}
+if {![info exists hold_margin_cts]} {
+    set hold_margin_cts 0
 }
 
 # Slew and capacitance are repaired to this margin (percent of the limit).

@@ -320,3 +320,386 @@ proc scan_stitch_chains {chains {first_stage *meta_q*} {band_um 5.0}} {
         }
     }
 }
+
+# ----------------------------------------------------------------------
+# Chain order by clock tree
+# ----------------------------------------------------------------------
+# Once the tree is built, each clock's chains are stitched again in the
+# order of its tree, so that a scan link joins two registers of one leaf,
+# or of leaves that share a parent, wherever the order allows. In run
+# clean-5 the chains ran in bands across the block and most links joined
+# registers of different leaves. Such a link loses the delay of the
+# branches the two leaves do not share to the early and late derates,
+# about 11 ps at FF against a link within a leaf, and takes most of the
+# hold buffers of both levels (record Hold Buffer Census).
+#
+# The tree is walked from the clock port, through buffers, inverters and
+# clock gates, and at each node the subtrees are taken latest first by
+# the mean clock arrival of their registers, so that a link between two
+# subtrees captures on the earlier one. A leaf's registers follow each
+# other nearest first. The order of each clock is cut into as many
+# chains as it has, of equal length, and each piece goes to the chain
+# whose ports it lies nearest. A synchronizer's first stage stays just
+# ahead of the other flop of its synchronizer.
+
+# A chain as it is stitched: {flops head_net tail}, with its flops in
+# order from the scan_in port, the net on the first flop's SI, and the
+# pin that leads from the last flop's QN net on to scan_out ({iterm X}
+# for a buffer's input, {bterm X} for the port itself). Buffers that
+# repair put on the links are passed through.
+proc scan_chain_flops {chain} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "scan_chain_flops: chain $chain has no scan_in net"
+    }
+    set flops {}
+    set net [$port getNet]
+    set head ""
+    set tail ""
+    set seen {}
+    while {1} {
+        # Breadth first through buffers, each candidate net with the pin
+        # on the start net that leads to it
+        set next ""
+        set entry ""
+        set last_net ""
+        set nets [list [list $net ""]]
+        for {set depth 0} {$depth < 16 && $next eq "" && [llength $nets] > 0} {incr depth} {
+            set buffered {}
+            foreach pair $nets {
+                lassign $pair candidate first
+                foreach bterm [$candidate getBTerms] {
+                    if {[$bterm getIoType] eq "OUTPUT"} {
+                        set next port
+                        set entry [expr {$first eq "" ? [list bterm $bterm] : $first}]
+                    }
+                }
+                if {$next ne ""} break
+                foreach iterm [$candidate getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[[$iterm getMTerm] getName] eq "SI"} {
+                        set next $inst
+                        set last_net $candidate
+                        break
+                    }
+                    if {[string match BUF* [[$inst getMaster] getName]]} {
+                        lappend buffered [list [[$inst findITerm Y] getNet] \
+                            [expr {$first eq "" ? [list iterm $iterm] : $first}]]
+                    }
+                }
+                if {$next ne ""} break
+            }
+            set nets $buffered
+        }
+        if {$next eq ""} {
+            error "scan_chain_flops: chain $chain breaks after [llength $flops] flops"
+        }
+        if {$next eq "port"} {
+            set tail $entry
+            break
+        }
+        if {[dict exists $seen [$next getName]]} {
+            error "scan_chain_flops: chain $chain loops at [$next getName]"
+        }
+        if {[llength $flops] == 0} {
+            set head $last_net
+        }
+        dict set seen [$next getName] 1
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+    }
+    if {[llength $flops] == 0} {
+        error "scan_chain_flops: chain $chain has no flops"
+    }
+    return [list $flops $head $tail]
+}
+
+# Clock arrival (ps) of a register, as the session's timer gives it
+proc scan_clock_arrival {inst} {
+    set pin [sta::find_pin [string map {\\ {}} [$inst getName]]/CLK]
+    return [get_property $pin arrival_max_rise]
+}
+
+# The subtree below a clock net as a nested list: {arrival registers
+# children}, where registers are the chain members on the net itself
+proc scan_clock_subtree {net members depth} {
+    set registers {}
+    set children {}
+    if {$depth > 64} {
+        error "scan_clock_subtree: the tree below [$net getName] is deeper than 64"
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $members [$inst getName]]} {
+            if {$pin eq "CLK"} {
+                lappend registers $inst
+            }
+            continue
+        }
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            continue
+        }
+        # Buffers, inverters and clock gates pass the clock on
+        set output ""
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                set output [$other getNet]
+            }
+        }
+        if {$output eq ""} continue
+        if {[string match ICG* [$master getName]] && $pin ne "CLK"} continue
+        set child [scan_clock_subtree $output $members [expr {$depth + 1}]]
+        if {[lindex $child 0] ne ""} {
+            lappend children $child
+        }
+    }
+    set arrivals [lmap inst $registers {scan_clock_arrival $inst}]
+    foreach child $children {
+        lappend arrivals {*}[lindex $child 3]
+    }
+    set mean [expr {[llength $arrivals] ? [::tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : ""}]
+    return [list $mean $registers [lsort -real -decreasing -index 0 $children] $arrivals]
+}
+
+# Registers of one leaf, nearest first from a point
+proc scan_leaf_order {registers x y} {
+    set ordered {}
+    set left $registers
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance ""
+        for {set index 0} {$index < [llength $left]} {incr index} {
+            lassign [[lindex $left $index] getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        set inst [lindex $left $best]
+        lappend ordered $inst
+        lassign [$inst getLocation] x y
+        set left [lreplace $left $best $best]
+    }
+    return $ordered
+}
+
+# The registers of a subtree in tree order
+proc scan_tree_order {subtree x y} {
+    lassign $subtree mean registers children
+    set ordered {}
+    # The net's own registers come first: they are clocked with the net
+    if {[llength $registers] > 0} {
+        set ordered [scan_leaf_order $registers $x $y]
+        lassign [[lindex $ordered end] getLocation] x y
+    }
+    foreach child $children {
+        set part [scan_tree_order $child $x $y]
+        if {[llength $part] > 0} {
+            lappend ordered {*}$part
+            lassign [[lindex $part end] getLocation] x y
+        }
+    }
+    return $ordered
+}
+
+proc scan_port_point {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# All orders of a list (for the few chains of one clock)
+proc scan_permutations {items} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set result {}
+    for {set index 0} {$index < [llength $items]} {incr index} {
+        set rest [lreplace $items $index $index]
+        foreach tail [scan_permutations $rest] {
+            lappend result [concat [list [lindex $items $index]] $tail]
+        }
+    }
+    return $result
+}
+
+proc scan_restitch_by_tree {chains {first_stage *meta_q*}} {
+    set block [ord::get_db_block]
+    set summary {}
+    set dead {}
+
+    dict for {clock numbers} $chains {
+        # Members of this clock's chains, as stitched now
+        set members {}
+        set ends {}
+        foreach chain $numbers {
+            lassign [scan_chain_flops $chain] flops head tail
+            dict set ends $chain [list $head $tail]
+            foreach inst $flops {
+                dict set members [$inst getName] $inst
+            }
+        }
+        set count [dict size $members]
+        set port [$block findBTerm $clock]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            error "scan_restitch_by_tree: no clock net on port $clock"
+        }
+
+        # Tree order, first stages taken out and put back ahead of their
+        # partners
+        lassign [scan_port_point [lindex [lmap n $numbers {string cat "scan_in\[$n\]"}] 0]] x y
+        set tree [scan_clock_subtree [$port getNet] $members 0]
+        set order {}
+        set stages {}
+        foreach inst [scan_tree_order $tree $x $y] {
+            if {[string match $first_stage [$inst getName]]} {
+                lappend stages $inst
+            } else {
+                lappend order $inst
+            }
+        }
+        if {[llength $order] + [llength $stages] != $count} {
+            error "scan_restitch_by_tree: the tree of $clock reaches [expr {[llength $order] + [llength $stages]}] of its $count chained flops"
+        }
+        foreach stage $stages {
+            set prefix [string range [$stage getName] 0 [string last / [$stage getName]]]
+            set placed 0
+            for {set index 0} {$index < [llength $order]} {incr index} {
+                set name [[lindex $order $index] getName]
+                if {[string first $prefix $name] == 0 && [string first / $name [string length $prefix]] < 0} {
+                    set order [linsert $order $index $stage]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                set order [linsert $order 0 $stage]
+            }
+        }
+
+        # Equal pieces, never cutting between a first stage and its partner
+        set pieces {}
+        set chains_n [llength $numbers]
+        set start 0
+        for {set piece 0} {$piece < $chains_n} {incr piece} {
+            set end [expr {($piece + 1) * $count / $chains_n}]
+            while {$end < $count && $end > 0 && [string match $first_stage [[lindex $order [expr {$end - 1}]] getName]]} {
+                incr end
+            }
+            lappend pieces [lrange $order $start [expr {$end - 1}]]
+            set start $end
+        }
+
+        # Each piece to the chain whose ports lie nearest its ends
+        set best ""
+        set best_cost ""
+        foreach permutation [scan_permutations $numbers] {
+            set cost 0
+            foreach chain $permutation piece $pieces {
+                lassign [[lindex $piece 0] getLocation] fx fy
+                lassign [[lindex $piece end] getLocation] lx ly
+                set cost [expr {$cost + [scan_distance [scan_port_point "scan_in\[$chain\]"] [list $fx $fy]]
+                                      + [scan_distance [scan_port_point "scan_out\[$chain\]"] [list $lx $ly]]}]
+            }
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best $permutation
+                set best_cost $cost
+            }
+        }
+
+        # Stitch: each SI to the QN net of the flop before it. A chain keeps
+        # its head net, from the scan_in port and its buffer, and the pin
+        # that leads on to its scan_out port.
+        foreach chain $best piece $pieces {
+            lassign [dict get $ends $chain] previous tail
+            foreach inst $piece {
+                set si [$inst findITerm SI]
+                set old [$si getNet]
+                $si disconnect
+                if {$old ne "NULL" && $old ne $previous} {
+                    lappend dead $old
+                }
+                $si connect $previous
+                set previous [[$inst findITerm QN] getNet]
+            }
+            lassign $tail kind term
+            set old [$term getNet]
+            $term disconnect
+            if {$kind eq "iterm"} {
+                $term connect $previous
+            } else {
+                # A port read straight from a QN net: its net is the QN net
+                $term connect $previous
+            }
+            lappend dead $old
+
+            # A port buffer moves beside the chain's new end, and buffers
+            # that repair put on the old links go once unread
+            set driver [[lindex [dict get $ends $chain] 0] getFirstOutput]
+            if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                lassign [[lindex $piece 0] getLocation] fx fy
+                [$driver getInst] setLocation $fx $fy
+                [$driver getInst] setPlacementStatus PLACED
+            }
+            if {$kind eq "iterm"} {
+                lassign [[lindex $piece end] getLocation] lx ly
+                [$term getInst] setLocation $lx $ly
+                [$term getInst] setPlacementStatus PLACED
+            }
+            lappend summary "chain $chain on $clock, [llength $piece] flops"
+            puts "scan_restitch_by_tree: chain $chain on $clock, [llength $piece] flops"
+        }
+    }
+
+    # Buffers that repair put on the old links go once nothing reads them,
+    # after every chain is stitched, since an old link can lead into
+    # another chain's head
+    set removed [llength [$block getInsts]]
+    foreach name [lsort -unique [lmap net $dead {$net getName}]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            scan_remove_unread $net
+        }
+    }
+    set removed [expr {$removed - [llength [$block getInsts]]}]
+    puts "scan_restitch_by_tree: $removed buffers of the old links removed"
+    return $summary
+}
+
+# Removes buffers that drive nothing any more, back along their inputs;
+# a register's output net stays even when unread
+proc scan_remove_unread {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+        scan_remove_unread $input
+    }
+}

@@ -116,12 +116,11 @@ set spare_groups {
 # capacitance with scan_en free (see repair_hold and repair_electrical)
 set repair_by_mode    1
 
-# Hold is repaired to a wider margin than in the partition. In run
-# top-route-3 the worst hold path at FF ran with no logic from the work
-# register of wla_dispatch to an assignment register of wla_select, whose
-# gated subtree is clocked 58 ps later, and kept 5.3 ps of the 15 ps it
-# was repaired to once extracted. The ECOs reroute nets beside such paths.
-set hold_margin       25
+# Hold is repaired to the targets of backend.tcl, as in the partition.
+# The top repaired to 25 ps until release 1.0, because in run top-route-3
+# a path repaired to 15 ps on global-route wires kept 5.3 ps once
+# extracted; the two finishing rounds now mend such paths on extracted
+# wires.
 
 # Hold buffers go in only where setup keeps this margin (ps) at SS. In run
 # clean-2 the last repair round put two or three on each retire input, on
