@@ -584,7 +584,11 @@ in the same place (finding R19).
 10. Scan
 ========
 
-Scan chains are built per clock domain and stitched in placement order. The
+Scan chains are built per clock domain. They are stitched by location
+after global placement and stitched again after the clock tree in the
+tree's order, each leaf's registers together and the later subtree
+first, so that a link between two leaves captures on the earlier one. The
+order of each clock is cut into chains of equal length. The
 following table gives the chains of each level. The port numbering is in
 Archway-WLA Interface Datasheet, section 9.
 
@@ -758,6 +762,31 @@ A leaf of the top's tree whose registers and buffer spread over more than
 60 um is mended, since such leaves broke the 60 ps clock-pin slew limit at
 TT. Its buffer moves to the middle of its registers where they lie close
 together, and otherwise the leaf is split at the widest gap between them.
+
+12.3 Hold repair targets
+------------------------
+
+Sign-off requires hold slack of at least 0 at FF with 10 ps of hold
+uncertainty. A repair target above that covers only what can still move
+the slack between the repair and sign-off, because every buffer placed
+for a margin stays. The following table gives the targets of both levels
+and what each covers.
+
+=================== ================= ======= ==========================================
+Stage               Wires             Target  Covers
+=================== ================= ======= ==========================================
+Tree stage          placement         0 ps    Misses only, since routing moves them
+Route stage         global route      5 ps    As the finishing rounds, to spare them work
+Finishing rounds    extraction        5 ps    Timer against sign-off (under 1 ps),
+                                              an ECO's rerouting (0.5 ps), flat timing
+                                              (2.2 ps better than the partition alone)
+=================== ================= ======= ==========================================
+
+The figures in the last row come from run ``clean-5``. A second finishing
+round repairs again on the extraction of the first round's routing when
+hold is more than 2 ps under the target or a slew lies within 3% of its
+limit. Paths from a partition output at the top keep their 22 ps of hold
+uncertainty in the flow (section 12.2).
 
 13. ECO Provisions
 ==================

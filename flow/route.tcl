@@ -37,20 +37,6 @@ report_backend_timing 5_1_global_route
 # again, inside one incremental round.
 global_route -start_incremental
 
-# A level with hardened blocks balances its tree against theirs again on
-# global-route wires, so that this round's hold repair reads the offset
-# that routing gives. In run clean-5 the top's tree read 37 ps shorter
-# once extracted than on the placement estimate it was balanced on, and
-# the last balance, on extracted wires, then cost two delay stages and a
-# repair round of 588 hold buffers.
-if {[info exists block_clock_port]} {
-    if {[llength [level_rebalance_block_clocks route]] > 0} {
-        estimate_parasitics -global_routing
-        read_constraints $sdc_file
-        level_block_clock_gap
-    }
-}
-
 repair_electrical $slew_margin
 repair_timing -setup -repair_tns 100
 

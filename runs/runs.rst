@@ -231,3 +231,13 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 2,510, 4,007 (base); 2,519, 4,018 (ECO)
      - Release 1.0
+   * - dev-1
+     - partition
+     - GDS of the partition with scan chains in clock-tree order and hold targets of 0 and 5 ps, ``signoff run`` (all checks pass but the pending goal row and the record); the top stopped in its route stage (EST-0104)
+     - +0.090
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 2,324
+     - Hold Buffer Census and Run dev-1

@@ -165,19 +165,27 @@ dict for {name net} $roots {
     }
 }
 
-# Timed one mode at a time: SI and SE ends for the shift mode, the rest
+# Timed one mode at a time: SI and SE ends in the shift mode, the rest
 # in the functional one. OpenSTA passes no rising edge through a clock gate whose
 # SE is held at 1, so the shift mode leaves scan_en free here, as the
 # partition's hold repair does, rather than holding it at 1.
-foreach mode {shift func} {
+# A gate input on the scan-enable tree is constant in the functional
+# mode, so one that the functional mode leaves untimed is taken again in
+# the shift mode.
+set retry {}
+foreach mode {func shift} {
     if {$mode eq "shift"} {
         unset_case_analysis [get_ports scan_en]
     } else {
         set_case_analysis 0 [get_ports scan_en]
     }
-    foreach record $records {
+    set pass [expr {$mode eq "shift" ? [concat $records $retry] : $records}]
+    set first_retry [llength $records]
+    for {set index 0} {$index < [llength $pass]} {incr index} {
+        set record [lindex $pass $index]
         lassign $record name driver_name launch end_name capture kind count
-        if {($kind in {SI SE}) != ($mode eq "shift")} continue
+        set again [expr {$mode eq "shift" && $index >= $first_retry}]
+        if {!$again && ($kind in {SI SE}) != ($mode eq "shift")} continue
 
         # Slack now, and the chain's delay from the root's driver to the end
         set slack ""
@@ -205,6 +213,10 @@ foreach mode {shift func} {
                     set chain_delay [expr {$end_arrival - $start_arrival}]
                 }
             }
+        }
+        if {$slack eq "" && $mode eq "func" && $kind eq "other"} {
+            lappend retry $record
+            continue
         }
         if {$slack eq ""} {
             incr untimed

@@ -95,6 +95,23 @@ through the extended chains (2,379 and 12,209 flops).
 - Four mutant survivors are argued, not proved (records Mutant Survivors
   Answered and Survivors Rechecked).
 
+### After release 1.0
+
+Release 1.0 stays the build of commit f8ecfca. The flow has since changed
+on the way to release 1.1, whose goals are at most 2,375 um2 of standard
+cells in the partition and 3,800 um2 at the top (record Hold Buffer
+Census and Run dev-1). Scan chains are stitched again after the clock
+tree in the tree's order, hold is repaired to derived targets (0 ps at
+the tree stage, 5 ps on routed wires; Archway-WLA Specification, section
+12.3) and the finishing stage repairs in two rounds, the second on the
+extraction of the first round's routing. The partition of run `dev-1`
+has 2,208 hold buffers instead of 4,782 and 2,323.7 um2 of cells, and
+passes every sign-off check but the pending goal row and the record. The
+top has not been rebuilt with these changes, so its goal stays in
+`signoff/pending`, and no release has been made from this flow:
+`make signoff` from this commit has not been run, nor the ECO scripts,
+flat timing or the scan shift on the new chains.
+
 ## RTL freeze
 
 The RTL of both levels was frozen at revision A (record `rtl-freeze`), with
