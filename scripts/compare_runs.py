@@ -274,6 +274,18 @@ def difference(before, after, style):
     return text
 
 
+def single_table(level, after, with_census):
+    wait = " The top's first stage includes its wait for the partition's views." if "top" in level else ""
+    lines = [f"Figures of {level} in run {after.name}.", "",
+             f".. list-table:: {level}, run {after.name}. Run times are wall-clock minutes "
+             f"of runs that shared the machine.{wait}",
+             "   :header-rows: 1", "",
+             "   * - Figure", f"     - {after.name}"]
+    for label, style, value in figures(after, level, with_census):
+        lines += [f"   * - {label}", f"     - {show(value, style)}"]
+    return "\n".join(lines) + "\n"
+
+
 def table(level, before, after, with_census):
     wait = " The top's first stage includes its wait for the partition's views." if "top" in level else ""
     lines = [f"Figures of {level} in run {before.name} (before) and run {after.name} (after) are compared below.", "",
@@ -291,7 +303,7 @@ def table(level, before, after, with_census):
 # Main
 # ----------------------------------------------------------------------
 parser = argparse.ArgumentParser(description="Compare the figures of two builds of Archway-WLA")
-parser.add_argument("--before", required=True, help="build folder of the earlier run")
+parser.add_argument("--before", help="build folder of the earlier run; without it, one run's figures are shown")
 parser.add_argument("--after", required=True, help="build folder of the later run")
 parser.add_argument("--before-name")
 parser.add_argument("--after-name")
@@ -302,19 +314,25 @@ parser.add_argument("--allow-missing", action="store_true", help="exit 0 with fi
 args = parser.parse_args()
 
 for folder in (args.before, args.after):
-    if not Path(folder).is_dir():
+    if folder is not None and not Path(folder).is_dir():
         sys.exit(f"compare_runs: build folder {folder} not found")
 
-before = Build(args.before, args.before_name, args.census_before)
 after = Build(args.after, args.after_name, args.census_after)
 with_census = bool(args.census_before or args.census_after)
-output = "\n".join(table(level, before, after, with_census) for level in LEVELS)
+if args.before is None:
+    if args.census_before or args.before_name:
+        sys.exit("compare_runs: --census-before and --before-name need --before")
+    before = None
+    output = "\n".join(single_table(level, after, with_census) for level in LEVELS)
+else:
+    before = Build(args.before, args.before_name, args.census_before)
+    output = "\n".join(table(level, before, after, with_census) for level in LEVELS)
 if args.out:
     Path(args.out).write_text(output)
 else:
     sys.stdout.write(output)
 
-missing = before.missing + after.missing
+missing = (before.missing if before else []) + after.missing
 for item in missing:
     print(f"compare_runs: missing {item}", file=sys.stderr)
 if missing and not args.allow_missing:

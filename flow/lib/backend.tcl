@@ -450,15 +450,28 @@ proc block_clock_gap {clock corner block_pins block_latency_ps} {
 }
 
 # One more buffer between a net and its loads, but those of the kept
-# instances, placed beside the first load. Returns the buffer.
+# instances. It is placed beside the net's driving buffer, so that it adds
+# its own delay and no wire: placed beside its first load, as before, a
+# stage at the top of run clean-6 doubled the wire between the last stage
+# and the top's register tree, whose registers then came 36 ps later for
+# a stage whose buffers measured 21.3 ps. A net driven from a port has no
+# buffer to stand beside, and its stage goes beside the first load.
+# Returns the buffer.
 proc clock_delay_stage {name master net keep} {
     set loads {}
+    set driver {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} {
             lappend loads $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
         }
     }
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    if {$driver ne ""} {
+        lassign [$driver getLocation] x y
+    } else {
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+    }
     set output [clock_buffer_at $name $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net]
     foreach iterm $loads {
         $iterm disconnect
@@ -1003,39 +1016,87 @@ proc set_layer_adjustments {top_layer} {
 
 # Detailed route, stopping on any marker that the router leaves
 proc route_detailed {drc_report} {
+    set stopped {}
     for {set attempt 1} {1} {incr attempt} {
         set failed [catch {tee -variable ::route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]
         if {!$failed} {
+            # A run that follows a stop starts from the wires that the stop
+            # left half repaired. At the top of run clean-6 such a run ended
+            # with 191 markers around the stop, so it gets one more run.
+            set markers [drc_markers $drc_report]
+            if {$markers > 0 && [llength $stopped] > 0 && $attempt < 4} {
+                utl::warn FLW 89 "$markers routing markers left after a stop on a pin, the router runs once more."
+                continue
+            }
             break
         }
-        if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $::route_log -> pin]} {
+        if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $::route_log -> pin]} {
             error $message
         }
-        # A pin without access point (DRT-1231): its instance's nets are
-        # routed again from scratch, and the router runs once more
         set inst [[ord::get_db_block] findInst [file dirname $pin]]
         if {$inst eq "NULL"} {
             error $message
         }
-        foreach net [dict values [instance_nets $inst]] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+        if {$pin in $stopped} {
+            # The same pin again: its neighbours take its access, so the
+            # instance gets room beside it and everything moved is routed
+            # again
+            move_from_neighbours $inst
+        } else {
+            # A pin without access point (DRT-1231): its instance's nets
+            # are routed again from scratch, and the router runs once more
+            foreach net [dict values [instance_nets $inst]] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
             }
+            utl::warn FLW 79 "No access point on $pin, its instance's nets are routed again."
         }
-        utl::warn FLW 79 "No access point on $pin, its instance's nets are routed again."
+        lappend stopped $pin
     }
 
-    set markers 0
-    if {[file exists $drc_report]} {
-        set channel [open $drc_report]
-        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-        close $channel
-    }
+    set markers [drc_markers $drc_report]
     if {$markers > 0} {
         write_db [file rootname $drc_report]_markers.odb
         utl::error FLW 66 "$markers routing markers left, see $drc_report."
     }
     utl::info FLW 67 "Detailed route left no markers."
+}
+
+# Markers in a detailed router's report, 0 where it wrote none
+proc drc_markers {drc_report} {
+    if {![file exists $drc_report]} {
+        return 0
+    }
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $markers
+}
+
+# Pads an instance by two sites on each side and legalizes, so that its
+# neighbours or the instance itself move, and routes every moved
+# instance's nets again in an incremental global route round
+proc move_from_neighbours {inst} {
+    set before [placement_snapshot]
+    set name [$inst getName]
+    global_route -start_incremental
+    # The padding command finds instances by pattern, which the brackets
+    # of a bus register's name defeat, so the database instance is padded.
+    # The legalizer leaves a legal cell where it stands and places no
+    # unplaced one, so the instance is first set two sites to the right,
+    # over its neighbour, and goes to the nearest room its padding finds.
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    lassign [$inst getLocation] x y
+    dpl::set_padding_inst $inst 2 2
+    $inst setLocation [expr {$x + 2 * [$site getWidth]}] $y
+    detailed_placement
+    dpl::set_padding_inst $inst 0 0
+    check_placement -verbose
+    dict unset before $name
+    unroute_changed $before
+    global_route -end_incremental -allow_congestion
+    utl::warn FLW 90 "No access point on $name twice, it was given two sites of room on each side and its nets and those of the cells that moved are routed again."
 }
 
 # ----------------------------------------------------------------------
