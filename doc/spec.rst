@@ -714,7 +714,12 @@ buffer at each branch point halfway between the outer pins of its side, a
 repeater at least every 100 um and a last buffer beside each pin, so that its
 shape balances the four pins. Delay stages are then added one at a time ahead
 of whichever tree is early, until the partitions' registers and the top's
-registers are clocked within 8 ps, or as close as one stage allows. Both
+registers are clocked within 8 ps, or as close as one stage allows. Each
+stage stands beside the buffer that drives the net it splits, so that it
+adds its own delay and no wire. In run ``clean-6`` a stage placed beside
+the first load of that net doubled the 26 um wire ahead of the top's
+register tree, and moved the top's registers 36 ps for a stage whose
+buffers measured 21.3 ps. Both
 sides are counted as the port budgets count them, as the mean over the
 registers of each register's early and late arrival. The partitions' side is
 the mean latency of their clock pins plus the partition's mean register
@@ -727,8 +732,8 @@ after the balance gave the top's registers 534 ps and the partitions'
 routed and extracted 431 and 504 ps. Hold repair at the tree stage then
 worked on partitions clocked 38 ps late and put hold buffers on their input
 paths that the final balance made needless, and setup at SS failed by 23 ps
-on the retire inputs. The gap is therefore measured three times, with the
-same counting, and closed each time by as many delay stages as it takes,
+on the retire inputs. The gap is therefore measured at each point below,
+with the same counting, and closed each time by as many delay stages as it takes,
 taken from the mean delay of the stages already in the chain:
 
 =========================== =============================== ==============
@@ -736,7 +741,7 @@ Where                       Wires                           Closed to
 =========================== =============================== ==============
 Level clock script          estimate, unlegalized           8 ps
 Tree stage, before repair   estimate, legalized             8 ps
-Finishing stage             extraction of the routed level  8 ps
+Each finishing round        extraction of the routed level  8 ps
 =========================== =============================== ==============
 
 Where the last balance leaves setup failing at SS, the finishing stage
@@ -891,6 +896,18 @@ end of the 160 um net ``work_waves[0]``, which the last detailed route
 made 41 ps slower than in run ``clean-3``: an ECO must not reroute it. Flat
 setup at SS is thinnest on the retire inputs of SIMD 2, which neither
 change touches.
+
+The flow of release 1.1 moves these margins. In run ``clean-7`` (commit
+a345e37) the top's worst slew is 297.2 ps, on a leaf buffer's input, and
+``work_waves[0]`` no longer binds; flat setup at SS is +17.3 ps, and the
+retire inputs keep +75.2 ps, having lost their hold buffers; hold at FF
+is +4.1 ps in the partition and +2.5 ps at the top. Flat hold at FF fails
+by 8.2 ps on the ``wg_data`` inputs of SIMD 1's workgroup entries and by
+0.6 ps on its ``ret_slot[1]`` input: the partition's 5 ps hold target
+(section 12.3) does not cover what its input paths lose in flat timing,
+and the top's last balance left the partitions' registers 9 ps after the
+top's. Until a build closes these, the margins of the table above, from
+release 1.0, are the ones that stand.
 
 14. Late Changes
 ================

@@ -27,16 +27,6 @@ proc read_lines {file} {
     return $lines
 }
 
-proc marker_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set channel [open $report]
-    set count [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    return $count
-}
-
 # Held signal nets named in the router's markers. Clock and supply nets
 # stay held, so that the tree keeps its wiring.
 proc marker_nets {report} {
@@ -100,7 +90,7 @@ set report $route_dir/drc.rpt
 file delete $report $route_dir/released.txt
 detailed_route -output_drc $report -droute_end_iter 5 -verbose 1
 
-set markers [marker_count $report]
+set markers [drc_markers $report]
 if {$markers > 0} {
     # Held nets in the markers are released. Where the markers lie between
     # routed nets alone, every held signal net within half a micron of them

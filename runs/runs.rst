@@ -241,3 +241,33 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 2,324
      - Hold Buffer Census and Run dev-1
+   * - clean-6
+     - both
+     - ``make signoff`` of b6a7a98 from a clean clone; the partition as dev-1 (sign-off fails only ``record``); the top stopped in its second finishing round (DRT-1231, then 191 routing markers)
+     - +0.090 (partition)
+     - 0
+     - +0.004 (partition)
+     - 0
+     - 191 (top)
+     - 2,324 (partition)
+     - Runs clean-6 and clean-7
+   * - clean-5r
+     - both
+     - ``make signoff`` of f8ecfca from a clean clone, to compare release 1.1 with; the same figures as clean-5 at both base levels
+     - +0.085, +0.023
+     - 0
+     - +0.012, +0.007
+     - 0
+     - 0
+     - 2,510, 4,007
+     - Runs clean-6 and clean-7
+   * - clean-7
+     - both
+     - ``make signoff`` of a345e37 from a clean clone; base sign-offs fail only on records (``record``, the stale goal row, ``levels``); flat timing fails hold at FF by 8.2 ps; ECO part not finished at the time of the record
+     - +0.090, +0.026
+     - 0
+     - +0.004, +0.003
+     - 0
+     - 0
+     - 2,324, 3,688
+     - Runs clean-6 and clean-7

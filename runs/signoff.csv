@@ -3,19 +3,19 @@ wla_simd,bench_id_lanes,16
 wla_simd,bench_launch_latency_cycles,9
 wla_simd,bench_single_wave_cycles,13.07
 wla_simd,bench_wave_cycles,6
-wla_simd,cell_area_um2,2508.96
+wla_simd,cell_area_um2,2323.73
 wla_simd,core_area_um2,17880.9
 wla_simd,die_area_um2,18498.4
 wla_simd,excepted_endpoints,0
 wla_simd,exceptions,1
-wla_simd,hold_slack_ns,0.007928
+wla_simd,hold_slack_ns,0.004134
 wla_simd,period_ns,1.111
-wla_simd,power_mw,41.9922
-wla_simd,setup_slack_ns,0.085359
+wla_simd,power_mw,41.8653
+wla_simd,setup_slack_ns,0.090219
 wla_simd,synth_cells,14221
 wla_simd,timed_endpoints,13442
 wla_simd,wave_issue_lane_cycles,96
-wla_simd,wire_length_um,168510
+wla_simd,wire_length_um,166977
 wla_simd_eco,bench_id_lanes,16
 wla_simd_eco,bench_launch_latency_cycles,9
 wla_simd_eco,bench_single_wave_cycles,12.92

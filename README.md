@@ -22,9 +22,9 @@ four-state check, the scan shift through every chain, flat timing of the
 top with its four partitions at SS and FF, the targets and the ECO names.
 `signoff run --release` gives `SIGNOFF PASS` at each of the four
 configurations on that run's databases, and `make handoff` built every view.
-The commits after f8ecfca change only the documents, the run records and
-`signoff/pending`, which is now empty: its two rows on flat timing were the
-project's own items, which run `clean-5` passes. What is open is listed under "Open at release 1.0" below.
+The flow has changed since f8ecfca on the way to release 1.1, which is
+not made yet (see "Toward release 1.1" below). What is open at release
+1.0 is listed under "Open at release 1.0" below.
 
 ## Targets and results
 
@@ -95,22 +95,43 @@ through the extended chains (2,379 and 12,209 flops).
 - Four mutant survivors are argued, not proved (records Mutant Survivors
   Answered and Survivors Rechecked).
 
-### After release 1.0
+### Toward release 1.1
 
-Release 1.0 stays the build of commit f8ecfca. The flow has since changed
-on the way to release 1.1, whose goals are at most 2,375 um2 of standard
-cells in the partition and 3,800 um2 at the top (record Hold Buffer
-Census and Run dev-1). Scan chains are stitched again after the clock
-tree in the tree's order, hold is repaired to derived targets (0 ps at
-the tree stage, 5 ps on routed wires; Archway-WLA Specification, section
-12.3) and the finishing stage repairs in two rounds, the second on the
-extraction of the first round's routing. The partition of run `dev-1`
-has 2,208 hold buffers instead of 4,782 and 2,323.7 um2 of cells, and
-passes every sign-off check but the pending goal row and the record. The
-top has not been rebuilt with these changes, so its goal stays in
-`signoff/pending`, and no release has been made from this flow:
-`make signoff` from this commit has not been run, nor the ECO scripts,
-flat timing or the scan shift on the new chains.
+Release 1.0 stays the build of commit f8ecfca; release 1.1 is not made.
+Its goals are at most 2,375 um2 of standard cells in the partition and
+3,800 um2 at the top (record Hold Buffer Census and Run dev-1). Scan
+chains are stitched again after the clock tree in the tree's order, hold
+is repaired to derived targets (0 ps at the tree stage, 5 ps on routed
+wires; Archway-WLA Specification, section 12.3), the finishing stage
+repairs in two rounds, the second on the extraction of the first round's
+routing, and clock delay stages stand beside their driver.
+
+Run `clean-7` is one `make signoff` of commit a345e37 from a clean clone,
+with `build/` linked to an empty folder and an empty `HOME` (record Runs
+clean-6 and clean-7, against run `clean-5r`, a rebuild of release 1.0
+that gave the same figures as `clean-5`):
+
+| Figure | Release 1.0 | clean-7 | Limit or goal |
+|---|---|---|---|
+| Partition hold buffers, cells, area | 4,782; 20,762; 2,509.9 um2 | 2,208; 18,197; 2,323.7 um2 | 2,375 um2 |
+| Top hold buffers, cells, area | 5,061; 34,704; 4,006.5 um2 | 1,013; 30,427; 3,688.2 um2 | 3,800 um2 |
+| Partition setup at SS, hold at FF | +84.8 ps, +11.6 ps | +90.2 ps, +4.1 ps | >= 0 |
+| Top setup at SS, hold at FF | +23.0 ps, +6.7 ps | +26.1 ps, +2.5 ps | >= 0 |
+| Top worst slew | 319.9 ps | 297.2 ps | 320 ps |
+| Flat timing, setup at SS, hold at FF | +5.0 ps, +6.7 ps | +17.3 ps, **-8.2 ps** | >= 0 |
+
+Both levels meet their cell-area goals, and every sign-off check of the
+layout passes at both levels; the sign-offs of `clean-7` failed only on
+the project's records (`record`, the top's stale pending goal row, and
+`levels`, which follows the partition's `record`). Flat timing fails hold
+at FF on two paths into partition input registers, which is listed in
+`signoff/pending` with its causes: the partition's lower hold target on
+its inputs, and the partitions clocked 9 ps after the top by the last
+balance. Also open: the ECO revision on the new base, the release runs,
+and a `make signoff` of a commit whose runs/signoff.csv holds its own
+figures (the `record` check allows 2%). The router's recovery from a stop
+on a pin, added after run `clean-6` stopped at the top (DRT-1231), has
+not been exercised on a routed level.
 
 ## RTL freeze
 
