@@ -374,22 +374,27 @@ build/%_eco/start/6_final.odb build/%_eco/start/6_final.v build/%_eco/start/6_fi
 
 # Patch and placement, routing of the changed nets with every other net
 # held, then the spliced database with fill, parasitics and GDS. A routing
-# round that leaves markers releases the held nets in them for the next.
+# round that leaves markers releases the held nets in them for the next,
+# and so does a spliced database whose new wiring shares a marker with a
+# held net.
 build/%_eco/6_final.odb build/%_eco/6_final.v build/%_eco/6_final.spef build/%_eco/6_final.def \
 build/%_eco/6_final.gds &: build/%_eco/start/6_final.odb build/%_eco/1_synth.v flow/%/eco.tcl \
         flow/%/setup.tcl $(ECO_FLOW)
 	@mkdir -p build/$*_eco/logs
 	LEVEL=$* BUILD_DIR=build/$*_eco $(BACKEND) flow/eco.tcl > build/$*_eco/logs/6_1_eco.log 2>&1 \
 	    || { grep -E "ERROR|Error" build/$*_eco/logs/6_1_eco.log; exit 1; }
-	for round in 1 2 3 4; do \
+	: > build/$*_eco/logs/6_final.log; \
+	for round in 1 2 3 4 5 6; do \
 	    LEVEL=$* BUILD_DIR=build/$*_eco $(BACKEND) flow/eco_route.tcl > build/$*_eco/logs/6_2_eco_route_$$round.log 2>&1 \
 	        || { grep -E "ERROR|Error" build/$*_eco/logs/6_2_eco_route_$$round.log; exit 1; }; \
+	    test ! -f build/$*_eco/eco_route/released.txt || continue; \
+	    LEVEL=$* BUILD_DIR=build/$*_eco ECO_ROUND=$$round ECO_ROUNDS=6 $(BACKEND) flow/eco_finish.tcl \
+	        >> build/$*_eco/logs/6_final.log 2>&1 \
+	        || { grep -E "ERROR|Error" build/$*_eco/logs/6_final.log; exit 1; }; \
 	    test -f build/$*_eco/eco_route/released.txt || break; \
 	done; \
-	test ! -f build/$*_eco/eco_route/released.txt || { echo "routing markers left after four rounds"; exit 1; }
-	LEVEL=$* BUILD_DIR=build/$*_eco $(BACKEND) flow/eco_finish.tcl > build/$*_eco/logs/6_final.log 2>&1 \
-	    || { grep -E "ERROR|Error" build/$*_eco/logs/6_final.log; exit 1; }
-	@grep -h "FLW-012[0-4]\|FLW-0063" build/$*_eco/logs/6_1_eco.log build/$*_eco/logs/6_final.log
+	test ! -f build/$*_eco/eco_route/released.txt || { echo "routing markers left after six rounds"; exit 1; }
+	@grep -h "FLW-012[0-9]\|FLW-0130\|FLW-0063" build/$*_eco/logs/6_1_eco.log build/$*_eco/logs/6_final.log
 
 # The ECO top places the ECO partition by its views. Every target of the
 # grouped rule names them: in run clean-4, with only the database naming
@@ -414,11 +419,13 @@ $(SIMD_ECO)/views/wla_simd_fast.lib $(SIMD_ECO)/views/wla_simd_fast_latency.txt 
 # Sign-off
 # ----------------------------------------------------------------------
 # Builds both levels of both revisions to GDS, runs every check on each
-# level, the project's own scripts beside it, and the hand-off views. The partition's sign-off runs beside the
-# top's build, which needs only the partition's views, on seven cores
-# beside the top's eight; the top's sign-off reads the partition's verdict,
-# so it waits for it. A failed stage does not stop the checks of the other
-# level, and the target fails when anything did.
+# level, the project's own scripts beside it, and the hand-off views. Two
+# jobs run at a time. The partition's sign-off and then the ECO
+# partition's script and sign-off run beside the top's build, which needs
+# only the partition's views, on seven cores beside the top's eight; the
+# ECO top's script runs beside the top's sign-off. The top's sign-off reads
+# the partition's verdict, so it waits for it. A failed stage does not stop
+# the checks of the other level, and the target fails when anything did.
 SIGNOFF_CORES ?= 7
 .PHONY: signoff-simd signoff-top signoff-simd-eco signoff-top-eco
 signoff-simd: simd-final simd-views
@@ -434,12 +441,11 @@ signoff-top-eco: top-eco signoff-simd-eco
 
 signoff:
 	rm -f build/signoff-simd.rc build/signoff-simd-eco.rc; status=0; \
-	$(MAKE) -j2 -k signoff-top || status=1; \
+	$(MAKE) -j2 -k signoff-top signoff-top-eco || status=1; \
 	test "$$(cat build/signoff-simd.rc 2>/dev/null)" = 0 || { echo "wla_simd did not sign off"; status=1; }; \
 	$(MAKE) -k xcheck check-chain-order check-chain-order-top scan-check-final flat-timing \
 	    check-targets check-names || status=1; \
 	$(MAKE) -k flat-timing-broken check-targets-broken check-names-broken || status=1; \
-	$(MAKE) -j2 -k signoff-top-eco || status=1; \
 	test "$$(cat build/signoff-simd-eco.rc 2>/dev/null)" = 0 || { echo "wla_simd_eco did not sign off"; status=1; }; \
 	$(MAKE) -k checks-eco || status=1; \
 	$(MAKE) handoff || status=1; \

@@ -32,12 +32,18 @@ set_case_analysis $scan_enable [get_ports scan_en]
 # ----------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
-# Left off while the timing views are written, because write_timing_model
-# adds the clock driver's delay to every arc of the view.
+# Both drivers are left off while the timing views are written.
+# write_timing_model adds the clock driver's delay to every arc of the
+# view, and an input driver's delay to that input's setup and hold arcs,
+# where the top then counts its own driver of the pin once more. In run
+# clean-7 the fast view so read hold 12.6 ps more optimistically on
+# wg_data[87] and 17.4 ps on ret_slot[1] than the same view written
+# without the input drivers, and flat timing failed hold at FF by 8.2 ps
+# on the first of them (record Runs clean-6 and clean-7).
 if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 

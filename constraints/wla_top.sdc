@@ -38,12 +38,14 @@ set_case_analysis $scan_enable [get_ports scan_en]
 # ----------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
-# Left off while the timing views are written, because write_timing_model
-# adds the clock driver's delay to every arc of the view.
+# Both drivers are left off while the timing views are written, because
+# write_timing_model adds the clock driver's delay to every arc of the
+# view and an input driver's delay to that input's setup and hold arcs
+# (see the partition's constraints).
 if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk csr_clk}]
 }
 

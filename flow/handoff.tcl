@@ -17,9 +17,9 @@ if {[info exists ::env(PARTITION_VIEWS)] && [info exists partition_views]} {
 # Timing model and abstract, one corner a session
 # ----------------------------------------------------------------------
 # With several corners loaded, every model gets the slow corner's
-# clock-to-output. The SDC leaves the clock port's driving cell off, and
-# source latency is zeroed, because write_timing_model folds both into
-# every arc.
+# clock-to-output. The SDC leaves the driving cells of the clock port and
+# of the inputs off, and source latency is zeroed, because
+# write_timing_model folds them into the arcs.
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
     set role   [dict get {SS slow TT typical FF fast} $corner]

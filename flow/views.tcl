@@ -13,8 +13,9 @@ set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_fi
 load_views [list $corner]
 read_db $build_dir/$source.odb
 
-# The SDC leaves the clock port's driving cell off while views are written,
-# because write_timing_model would add its delay to every arc.
+# The SDC leaves the driving cells of the clock port and of the inputs off
+# while views are written, because write_timing_model would add the first
+# to every arc and each input's to that input's setup and hold arcs.
 set ::writing_views 1
 set routed [expr {$source eq "6_final"}]
 set ::clock_tree_built $routed

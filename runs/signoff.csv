@@ -20,7 +20,7 @@ wla_simd_eco,bench_id_lanes,16
 wla_simd_eco,bench_launch_latency_cycles,9
 wla_simd_eco,bench_single_wave_cycles,12.92
 wla_simd_eco,bench_wave_cycles,6
-wla_simd_eco,cell_area_um2,2519.47
+wla_simd_eco,cell_area_um2,2333.03
 wla_simd_eco,core_area_um2,17880.9
 wla_simd_eco,die_area_um2,18498.4
 wla_simd_eco,excepted_endpoints,0
@@ -37,7 +37,7 @@ wla_top,bench_id_lanes,16
 wla_top,bench_launch_latency_cycles,9
 wla_top,bench_single_wave_cycles,13.07
 wla_top,bench_wave_cycles,6
-wla_top,cell_area_um2,4046.75
+wla_top,cell_area_um2,3688.24
 wla_top,core_area_um2,122328
 wla_top,die_area_um2,124285
 wla_top,excepted_endpoints,1308
@@ -55,7 +55,7 @@ wla_top_eco,bench_id_lanes,16
 wla_top_eco,bench_launch_latency_cycles,9
 wla_top_eco,bench_single_wave_cycles,12.92
 wla_top_eco,bench_wave_cycles,6
-wla_top_eco,cell_area_um2,3992.7
+wla_top_eco,cell_area_um2,3697.58
 wla_top_eco,core_area_um2,122328
 wla_top_eco,die_area_um2,124285
 wla_top_eco,excepted_endpoints,1328

@@ -50,9 +50,12 @@ if {![info exists slew_margin]} {
 # delayed to meet the partitions, the repair stopped on those paths
 # (RSZ-0064) with 1,865 endpoints still open.
 proc repair_hold {margin} {
-    global repair_by_mode hold_setup_margin block_output_hold_uncertainty
+    global repair_by_mode hold_setup_margin block_output_hold_uncertainty block_input_hold_uncertainty
     if {[info exists block_output_hold_uncertainty]} {
         block_output_capture_uncertainty $block_output_hold_uncertainty
+    }
+    if {[info exists block_input_hold_uncertainty]} {
+        block_input_capture_uncertainty $block_input_hold_uncertainty
     }
     set keep [expr {[info exists hold_setup_margin] ? [list -setup_margin $hold_setup_margin] : {}}]
     if {[info exists repair_by_mode] && $repair_by_mode} {
@@ -114,6 +117,25 @@ proc block_output_capture_uncertainty {uncertainty} {
     if {[llength $block_output_capture_pins] > 0} {
         set_clock_uncertainty -hold $uncertainty $block_output_capture_pins
     }
+}
+
+# Paths into a hardened block's inputs are repaired to a wider hold margin
+# too. Their hold checks are the timing model's arcs, taken at the block's
+# clock pin, which gets this hold uncertainty (ps) in place of the clock's,
+# in the flow's session only: sign-off reads the SDC alone.
+proc block_input_capture_uncertainty {uncertainty} {
+    global block_clock_port
+    set clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match wla_* [$master getName]]} {
+            lappend clock_pins {*}[get_pins -quiet [$inst getName]/$block_clock_port]
+        }
+    }
+    if {[llength $clock_pins] == 0} {
+        utl::error FLW 94 "No hardened block clock pin to widen the hold margin at."
+    }
+    set_clock_uncertainty -hold $uncertainty $clock_pins
 }
 
 # Slew and capacitance repair after the tree. The functional SDC holds

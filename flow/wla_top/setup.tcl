@@ -135,6 +135,14 @@ set hold_setup_margin 30
 # block_output_capture_uncertainty). Setup on those paths kept 203 ps.
 set block_output_hold_uncertainty 22
 
+# Paths into the partitions' inputs get 15 ps of hold uncertainty in the
+# flow, the SDC's 10 ps and 5 ps more. With the input drivers left out of
+# the partition's views, the fast view still read hold 2.0 ps more
+# optimistically than flat timing on wg_data[87] in run clean-7, and the
+# second finishing round leaves the top's hold up to 2.5 ps under its
+# 5 ps target (+2.5 ps at sign-off in clean-7).
+set block_input_hold_uncertainty 15
+
 # The partitions' registers and the top's are clocked at one mean latency,
 # as the port budgets of both levels assume. The top's tree is balanced
 # against the partitions' pins plus the partition's mean register latency,
