@@ -106,15 +106,22 @@ build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl $(FLOW_LIB)
 
 # Two finishing rounds (flow/finish.tcl): the first repairs on the route
 # stage's extraction, the second on the extraction of the first's routing
+# A round whose router stops on a pin exits with status 3 and resumes in a
+# fresh session, at most three times.
+FINISH = log=build/$*/logs/$(2).log; \
+	LEVEL=$* ROUND=$(1) $(BACKEND) flow/finish.tcl > $$log 2>&1; status=$$?; \
+	for resume in 1 2 3; do \
+	    test $$status -eq 3 || break; \
+	    LEVEL=$* ROUND=$(1) RESUME=1 $(BACKEND) flow/finish.tcl >> $$log 2>&1; status=$$?; \
+	done; \
+	test $$status -eq 0 || { grep -E "ERROR|Error" $$log; exit 1; }
 build/%/5_3_repair.odb build/%/5_3_repair.spef &: build/%/5_route.odb flow/finish.tcl $(FLOW_LIB)
-	LEVEL=$* ROUND=1 $(BACKEND) flow/finish.tcl > build/$*/logs/5_3_repair.log 2>&1 \
-	    || { grep -E "ERROR|Error" build/$*/logs/5_3_repair.log; exit 1; }
+	$(call FINISH,1,5_3_repair)
 	@grep -h "FLW-006[348]\|FLW-008[78]" build/$*/logs/5_3_repair.log
 
 build/%/6_final.odb build/%/6_final.v build/%/6_final.spef build/%/6_final.gds &: \
         build/%/5_3_repair.odb build/%/5_3_repair.spef flow/finish.tcl $(FLOW_LIB)
-	LEVEL=$* ROUND=2 $(BACKEND) flow/finish.tcl > build/$*/logs/6_final.log 2>&1 \
-	    || { grep -E "ERROR|Error" build/$*/logs/6_final.log; exit 1; }
+	$(call FINISH,2,6_final)
 	@grep -h "FLW-006[348]\|FLW-008[78]" build/$*/logs/6_final.log
 	LEVEL=$* STAGE=6_final $(PICTURE) flow/picture.tcl > build/$*/logs/6_final_picture.log 2>&1
 

@@ -759,6 +759,21 @@ setup at SS. In run ``clean-4`` the same path kept 41.3 ps in the flow's
 final timing, and flat timing gave the worst path from a partition output
 19.7 ps of hold at FF.
 
+The timing models are written with no driver on the clock port or on the
+inputs. ``write_timing_model`` counts an input's driver into that input's
+setup and hold arcs, and the top then times the real driver of the pin as
+well. With the budget's BUFx2 on every input, the fast model of run
+``clean-7`` read hold 12.6 ps more optimistically on ``wg_data[87]`` and
+17.4 ps on ``ret_slot[1]`` than the same model without it, and flat timing
+failed hold at FF by 8.2 ps on the first (record Runs clean-6 and
+clean-7, section 4). Without the drivers, the model's hold arc on
+``wg_data[87]`` lies 2.0 ps under what flat timing requires, and on
+``ret_slot[1]``, which it sees with no input slew, 7.9 ps over. The top's
+hold repair therefore gives the partitions' clock pins a hold uncertainty
+of 15 ps, the constraints' 10 ps and 5 ps more, in the flow's sessions
+only, which covers the first figure and the 2.5 ps by which the top's
+second finishing round left hold under its target in that run.
+
 Balancing the top's leaf buffers against the latest register of the
 partition's view, as in run ``top-route-4``, left the partitions' registers
 75 to 85 ps after the top's once extracted.
@@ -784,14 +799,18 @@ Tree stage          placement         0 ps    Misses only, since routing moves t
 Route stage         global route      5 ps    As the finishing rounds, to spare them work
 Finishing rounds    extraction        5 ps    Timer against sign-off (under 1 ps),
                                               an ECO's rerouting (0.5 ps), flat timing
-                                              (2.2 ps better than the partition alone)
+                                              inside a partition (1.2 to 2.2 ps better
+                                              than the partition alone)
 =================== ================= ======= ==========================================
 
-The figures in the last row come from run ``clean-5``. A second finishing
-round repairs again on the extraction of the first round's routing when
-hold is more than 2 ps under the target or a slew lies within 3% of its
-limit. Paths from a partition output at the top keep their 22 ps of hold
-uncertainty in the flow (section 12.2).
+The figures in the last row come from runs ``clean-5`` and ``clean-7``
+(hold inside a partition +5.3 ps flat against +4.1 ps alone). A second
+finishing round repairs again on the extraction of the first round's
+routing when hold is more than 2 ps under the target or a slew lies
+within 3% of its limit. At the top, paths from a partition output keep
+22 ps of hold uncertainty in the flow and paths into a partition input
+15 ps, against the constraints' 10 ps, since the top reads those paths
+through the partition's timing model (section 12.2).
 
 13. ECO Provisions
 ==================

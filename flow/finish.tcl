@@ -20,8 +20,16 @@ source flow/lib/backend.tcl
 set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 2}]
 set input_stage [expr {$round == 1 ? "5_route" : "5_3_repair"}]
 
+# A round whose router stopped on a pin resumes from the database that it
+# wrote then (RESUME=1), in a fresh session, with its repair already done
+set resume $build_dir/6_${round}_stopped
+set resuming [expr {[info exists ::env(RESUME)] && $::env(RESUME) && [file exists $resume.odb]}]
+if {!$resuming} {
+    file delete $resume.odb $resume.pins
+}
+
 load_views $backend_corners
-read_db $build_dir/$input_stage.odb
+read_db [expr {$resuming ? "$resume.odb" : "$build_dir/$input_stage.odb"}]
 set ::clock_tree_built 1
 read_constraints $sdc_file
 
@@ -74,7 +82,10 @@ utl::info FLW 87 [format "Finishing round %d from %s: hold FF %.3f SS %.3f ns, s
 
 set route_repair [expr {[info exists route_repair] ? $route_repair : 1}]
 set unroute_reach [expr {[info exists unroute_reach] ? $unroute_reach : 0}]
-if {!$route_repair} {
+if {$resuming} {
+    utl::info FLW 132 "Finishing round $round resumes detailed routing from $resume.odb."
+    route_detailed $build_dir/reports/6_${round}_drc.rpt $resume
+} elseif {!$route_repair} {
     report_backend_timing 6_1_no_repair
     utl::warn FLW 74 "Repair on extracted wires is off at this level, $electrical slew and capacitance misses stand."
 } elseif {$wide_leaves > 0 || [llength $branch] > 0 || $block_clock_off
@@ -112,7 +123,7 @@ if {!$route_repair} {
 
     unroute_changed $before $unroute_reach
     global_route -end_incremental -allow_congestion
-    route_detailed $build_dir/reports/6_${round}_drc.rpt
+    route_detailed $build_dir/reports/6_${round}_drc.rpt $resume
 } else {
     utl::info FLW 88 "Finishing round $round repairs nothing."
 }

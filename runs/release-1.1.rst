@@ -181,28 +181,100 @@ Flat timing (``scripts/flat_timing.tcl``) fails hold at FF:
     PASS hold/FF/inside_u_simd1: +5.3 ps (at least 0), u_simd1/u_wg_queue/entry0_data_q[88]_reg/QN to u_simd1/u_wg_queue/entry0_data_q[36]_reg/SI
     PASS setup/SS/all_paths: +17.3 ps (at least 0), disp_valid to u_dispatch/u_input_gate/u_icg/ENA
 
-Both failing paths end at partition input registers. Two causes add up,
-and neither has been separated from the other by a run:
+Both failing paths end at partition input registers. When the run ended,
+two causes were put forward: the partition's 5 ps hold target on its
+input paths, and the top's last balance, which left the partitions'
+registers 9 ps after the top's (504 and 513 ps at SS). Section 4 gives
+the cause that was then measured, which is neither.
 
-- The partition repairs its own hold to 5 ps (section 12.3), where
-  release 1.0 repaired to 15 ps and kept 11.6 ps on these ``wg_data``
-  inputs. Section 12.3 allowed 2.2 ps for flat timing, measured on
-  release 1.0, where the flat figure was better than the partition's; on
-  input paths it is worse.
-- The top's last balance left the partitions' registers 9 ps after the
-  top's (504 and 513 ps at SS), since the second round's stage measured
-  17.0 ps before routing and 23 ps after; every path into a partition
-  loses that much hold.
+ECO revision
+------------
 
-The top's own hold repair reads the partitions' fast timing models, which
-do not show either. The fix is not built: the partition's input
-registers need a hold target that covers the top's balance tolerance
-(8 ps), and the top's last balance should be judged on routed wires
-before its hold repair, not after.
+The make ran on after the base revision's checks until the session
+stopped at about 20:45.
 
-The ECO revision was still being built when this record was written.
+- The partition's ECO script added 98 cells (82 gates, 15 flops, 1 hold
+  buffer), used 19 spares, removed 45 dead gates, moved no start cell and
+  routed 247 nets in two routing rounds, the second with no markers
+  (``FLW-0127``), in 457 s.
+- ``SIGNOFF FAIL wla_simd_eco``: ``routing`` and ``drc`` each failed on
+  one M2 corner-spacing marker (``M2.S.6``) at (80.67, 85.49) um, between
+  the new net ``head_size_log[4]`` and the held net
+  ``u_vgpr_alloc/_1455_``, and ``record`` failed on the cell area (2,333
+  um2 against 2,519.5). Every other check passed (26).
+- The top's ECO script added 102 gates and 15 flops and finished its GDS
+  in 888 s; its sign-off was stopped at the end of the session after the
+  ``size`` and ``structure`` checks.
 
-4. Not Done
+4. The Cause of the Flat Hold Failure
+=====================================
+
+The failing path was timed three ways on run ``clean-7``'s databases at
+FF: flat, as ``scripts/flat_timing.tcl`` times it; at the top, with the
+partition as its fast timing model, as the top's sign-off and hold repair
+read it; and in the partition alone, with the constraints that its views
+are written from.
+
+=========================================== ========== ===========
+Reading of the hold check                   wg_data    ret_slot[1]
+                                            [87]
+=========================================== ========== ===========
+Flat, slack                                 -8.2 ps    -0.6 ps
+Top with the fast model, slack              +6.3 ps    +8.9 ps
+Model's hold arc (fall), as written         91.9 ps    84.1 ps
+Same view without the input drivers         104.5 ps   101.5 ps
+Top with that view, slack                   -6.4 ps    -8.5 ps
+=========================================== ========== ===========
+
+The clock arrivals of the two readings agree to about 1 ps at the
+partition's pin (212.6 ps at the top, 210 to 213 ps flat) and at the
+capturing register (146.8 ps after the pin in the partition alone, 147.1
+ps flat). The difference lies in the model's arcs. The partition's
+constraints give every input the budget's BUFx2 as its driver, and
+``write_timing_model`` counts that driver's delay into each input's setup
+and hold arcs, 9.1 ps on ``wg_data[87]`` and 18.9 ps on ``ret_slot[1]``
+in the partition alone. At the top the real driver of the pin is timed
+as well, so the driver was counted twice, which makes hold optimistic.
+The views had always been written without the clock port's driver, for
+the same reason, but with the inputs' drivers.
+
+Without the input drivers, the view reads ``wg_data[87]`` 1.8 ps more
+optimistically than flat timing (-6.4 against -8.2 ps) and
+``ret_slot[1]`` 7.9 ps more pessimistically (-8.5 against -0.6 ps), the
+second because the view sees no input slew. At the top, 11 endpoints then
+read negative hold at FF and 50 more under 5 ps. Neither the partition's
+hold target nor the top's balance had to move: with the balance as it
+was, the top's repair would have mended these paths had its model shown
+them.
+
+The fix (commit cb6fb31):
+
+- Both levels' constraints leave the input drivers off while views are
+  written, as they did the clock driver (Archway-WLA Specification,
+  section 12.2).
+- The top's hold repair gives the partitions' clock pins 15 ps of hold
+  uncertainty in the flow's sessions, the constraints' 10 ps and 5 ps
+  more, to cover the 2.0 ps by which the view's hold arc (104.5 ps)
+  still lies under flat timing's (106.5 ps) on ``wg_data[87]`` and the
+  2.5 ps by which the top's last round left hold under its target. With
+  it, 132 endpoints at the top read under 5 ps on run ``clean-7``'s
+  database and the new view.
+
+The ECO's corner-spacing marker came from the routing session, which
+holds every other net as special wiring: the detailed router does not
+judge every rule between a routed wire and a special one, and ended with
+no marker. The ECO's finishing session now checks the spliced database
+with the router's checker (``check_drc``), releases each held signal net
+that shares a marker with a routed net, and runs the routing session
+again. On a copy of run ``clean-7``'s ECO partition the check found two
+such markers (``FLW-0129 ... 2 held nets released: u_vgpr_alloc/_1455_
+u_vgpr_alloc/_1185_``); one more routing round left none
+(``FLW-0128``). The check of the whole partition takes 105 s on eight
+threads. Markers between two held nets are left to sign-off: the same
+checker finds such markers in the base revision's database too, and
+sign-off passed it.
+
+5. Not Done
 ===========
 
 - Release 1.1 is not made. Run ``clean-7`` fails flat timing (above), so

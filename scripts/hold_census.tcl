@@ -20,6 +20,13 @@
 # endpoint can't be timed is counted as such and fails the run.
 source flow/lib/stage.tcl
 
+# An ECO top places the ECO partition, whose views lie elsewhere
+# (PARTITION_VIEWS=build/wla_simd_eco/views)
+if {[info exists ::env(PARTITION_VIEWS)] && [info exists partition_views]} {
+    set block_lefs [string map [list $partition_views $::env(PARTITION_VIEWS)] $block_lefs]
+    set block_libs [string map [list $partition_views $::env(PARTITION_VIEWS)] $block_libs]
+}
+
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set out   $::env(OUT)
 set spef  [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/$stage.spef"}]

@@ -1037,9 +1037,21 @@ proc set_layer_adjustments {top_layer} {
 }
 
 # Detailed route, stopping on any marker that the router leaves
-proc route_detailed {drc_report} {
+# With a resume path (finishing rounds), a stop on a pin ends the session
+# once that pin's nets are unrouted: the database is written to
+# RESUME.odb, the pins stopped on so far to RESUME.pins, and the session
+# exits with status 3, so that the router runs again in a fresh session
+# (RESUME=1). In runs clean-6 and clean-8 the top's router, run again in
+# the session that had stopped, ended with the markers that stood at the
+# stop, 197 of them in clean-8, unchanged through 64 passes.
+proc route_detailed {drc_report {resume ""}} {
     set stopped {}
-    for {set attempt 1} {1} {incr attempt} {
+    if {$resume ne "" && [file exists $resume.pins]} {
+        set channel [open $resume.pins]
+        set stopped [split [string trim [read $channel]] "\n"]
+        close $channel
+    }
+    for {set attempt [expr {[llength $stopped] + 1}]} {1} {incr attempt} {
         set failed [catch {tee -variable ::route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]
         if {!$failed} {
             # A run that follows a stop starts from the wires that the stop
@@ -1075,6 +1087,17 @@ proc route_detailed {drc_report} {
             utl::warn FLW 79 "No access point on $pin, its instance's nets are routed again."
         }
         lappend stopped $pin
+        if {$resume ne ""} {
+            write_db $resume.odb
+            set channel [open $resume.pins w]
+            puts $channel [join $stopped "\n"]
+            close $channel
+            utl::warn FLW 131 "The router stopped on $pin; it runs again in a fresh session from $resume.odb."
+            exit 3
+        }
+    }
+    if {$resume ne ""} {
+        file delete $resume.odb $resume.pins
     }
 
     set markers [drc_markers $drc_report]
