@@ -922,11 +922,15 @@ a345e37) the top's worst slew is 297.2 ps, on a leaf buffer's input, and
 retire inputs keep +75.2 ps, having lost their hold buffers; hold at FF
 is +4.1 ps in the partition and +2.5 ps at the top. Flat hold at FF fails
 by 8.2 ps on the ``wg_data`` inputs of SIMD 1's workgroup entries and by
-0.6 ps on its ``ret_slot[1]`` input: the partition's 5 ps hold target
-(section 12.3) does not cover what its input paths lose in flat timing,
-and the top's last balance left the partitions' registers 9 ps after the
-top's. Until a build closes these, the margins of the table above, from
-release 1.0, are the ones that stand.
+0.6 ps on its ``ret_slot[1]`` input, because the partition's timing views
+counted the inputs' drivers into their hold arcs (section 12.2). In run
+``clean-8``, with the views written without them, flat timing passes:
+hold at FF +5.2 ps (inside the top), +10.7 ps into the partitions'
+inputs and +8.0 ps from their outputs; setup at SS +27.2 ps, on the
+retire inputs, which regained hold buffers. That run is not a clean
+build of one commit (record Run clean-8), so until a release build
+states them, the margins of the table above, from release 1.0, are the
+ones that stand.
 
 14. Late Changes
 ================

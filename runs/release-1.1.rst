@@ -278,16 +278,15 @@ sign-off passed it.
 ===========
 
 - Release 1.1 is not made. Run ``clean-7`` fails flat timing (above), so
-  its commit cannot be the release, and no build has run from a commit
-  whose runs/signoff.csv already holds its own figures, which a
-  ``make signoff`` needs to pass ``record`` (the record check allows 2%).
+  its commit cannot be the release. The fix was built in run ``clean-8``
+  (record Run clean-8), which is not a clean build of one commit.
 - ``signoff run --release`` has not been run on any configuration of
   release 1.1.
-- The ECO revision of run ``clean-7``, its sign-offs, the scan shift
-  through the new chains and the hand-off views: not finished when this
-  record was written.
-- runs/signoff.csv holds the partition's rows from run ``clean-7``
-  (``--record``) and release 1.0's rows for the other three
-  configurations.
-- The recovery of the router from a stop on a pin (section 2) has not
-  been exercised on a routed level.
+- The ECO top of run ``clean-7`` was not signed off, and its scan shift
+  through the new chains and its hand-off views were not run.
+- The rows of runs/signoff.csv: the partition's from run ``clean-7``
+  (``--record``); for ``wla_top``, ``wla_simd_eco`` and ``wla_top_eco``
+  only the placement figures (die, core and cell area) were renewed from
+  ``clean-7``'s databases (``signoff run --record --only placement``), and
+  the rest are release 1.0's, which lie within the 2% that ``record``
+  allows of ``clean-7``'s figures.

@@ -263,7 +263,7 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - Runs clean-6 and clean-7
    * - clean-7
      - both
-     - ``make signoff`` of a345e37 from a clean clone; base sign-offs fail only on records (``record``, the stale goal row, ``levels``); flat timing fails hold at FF by 8.2 ps; ECO part not finished at the time of the record
+     - ``make signoff`` of a345e37 from a clean clone; base sign-offs fail only on records (``record``, the stale goal row, ``levels``); flat timing fails hold at FF by 8.2 ps; the ECO partition's sign-off fails ``routing`` and ``drc`` on one M2 corner-spacing marker of its splice, and the ECO top's sign-off was stopped
      - +0.090, +0.026
      - 0
      - +0.004, +0.003
@@ -271,3 +271,13 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 2,324, 3,688
      - Runs clean-6 and clean-7
+   * - clean-8
+     - both
+     - ``make signoff`` of cb6fb31 from a clean clone, continued at f6b7886 from the top's route stage after its first finishing round stopped (DRT-1231); both partition sign-offs pass with ``record``; flat timing by hand passes at SS and FF; the top's sign-off, the ECO top and the scripts not finished at the time of the record
+     - +0.090, +0.062 (flow)
+     - 0
+     - +0.004, +0.005 (flow)
+     - 0
+     - 0
+     - 2,324, 3,658 (flow)
+     - Run clean-8

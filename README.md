@@ -106,32 +106,39 @@ wires; Archway-WLA Specification, section 12.3), the finishing stage
 repairs in two rounds, the second on the extraction of the first round's
 routing, and clock delay stages stand beside their driver.
 
-Run `clean-7` is one `make signoff` of commit a345e37 from a clean clone,
-with `build/` linked to an empty folder and an empty `HOME` (record Runs
-clean-6 and clean-7, against run `clean-5r`, a rebuild of release 1.0
-that gave the same figures as `clean-5`):
+Run `clean-7` (commit a345e37, a clean build) met both area goals and
+failed flat hold at FF by 8.2 ps on paths into partition inputs. The
+cause was measured afterwards (record Runs clean-6 and clean-7, section
+4): the partition's timing views counted the budget's input driver into
+each input's hold arc, so the top read those paths 12.6 to 17.4 ps too
+optimistically. Commit cb6fb31 writes the views without input drivers,
+gives paths into the partitions 15 ps of hold uncertainty in the top's
+flow, checks the ECO's spliced wiring against held nets (the ECO
+partition of `clean-7` failed `routing` and `drc` on one such marker),
+and runs the ECO scripts beside the top's build. Commit f6b7886 lets a
+finishing round whose router stopped on a pin (DRT-1231) resume in a
+fresh session, since the router run again in the stopped session kept
+the markers of the stop.
 
-| Figure | Release 1.0 | clean-7 | Limit or goal |
-|---|---|---|---|
-| Partition hold buffers, cells, area | 4,782; 20,762; 2,509.9 um2 | 2,208; 18,197; 2,323.7 um2 | 2,375 um2 |
-| Top hold buffers, cells, area | 5,061; 34,704; 4,006.5 um2 | 1,013; 30,427; 3,688.2 um2 | 3,800 um2 |
-| Partition setup at SS, hold at FF | +84.8 ps, +11.6 ps | +90.2 ps, +4.1 ps | >= 0 |
-| Top setup at SS, hold at FF | +23.0 ps, +6.7 ps | +26.1 ps, +2.5 ps | >= 0 |
-| Top worst slew | 319.9 ps | 297.2 ps | 320 ps |
-| Flat timing, setup at SS, hold at FF | +5.0 ps, +6.7 ps | +17.3 ps, **-8.2 ps** | >= 0 |
+Run `clean-8` (record Run clean-8) began as a clean `make signoff` of
+cb6fb31, and was continued at f6b7886 from the top's route stage after
+the top's first finishing round stopped, so it is not a release build:
 
-Both levels meet their cell-area goals, and every sign-off check of the
-layout passes at both levels; the sign-offs of `clean-7` failed only on
-the project's records (`record`, the top's stale pending goal row, and
-`levels`, which follows the partition's `record`). Flat timing fails hold
-at FF on two paths into partition input registers, which is listed in
-`signoff/pending` with its causes: the partition's lower hold target on
-its inputs, and the partitions clocked 9 ps after the top by the last
-balance. Also open: the ECO revision on the new base, the release runs,
-and a `make signoff` of a commit whose runs/signoff.csv holds its own
-figures (the `record` check allows 2%). The router's recovery from a stop
-on a pin, added after run `clean-6` stopped at the top (DRT-1231), has
-not been exercised on a routed level.
+| Figure | Release 1.0 | clean-7 | clean-8 | Limit or goal |
+|---|---|---|---|---|
+| Partition cells, area | 20,762; 2,509.9 um2 | 18,197; 2,323.7 um2 | 18,197; 2,323.7 um2 | 2,375 um2 |
+| Partition sign-off | PASS | FAIL (`record`) | PASS, ECO revision PASS | |
+| Top cells, area (flow's count in clean-8) | 34,704; 4,006.5 um2 | 30,427; 3,688.2 um2 | 29,963; 3,658 um2 | 3,800 um2 |
+| Flat setup at SS | +5.0 ps | +17.3 ps | +27.2 ps | >= 0 |
+| Flat hold at FF | +6.7 ps | **-8.2 ps** | +5.2 ps (+10.7 ps into the partitions) | >= 0 |
+
+`SIGNOFF PASS wla_simd` and `SIGNOFF PASS wla_simd_eco` came with
+`record` passing. Flat timing of `clean-8` was run by hand on the top's
+sign-off netlist and parasitics and passed at SS and FF. Open: the top's
+sign-off verdict, the ECO top's sign-off, the project's scripts on both
+revisions, the hand-off views and the release runs of `clean-8`, which
+had not finished at the session's end; and the release itself, which
+needs one clean `make signoff` of one commit. `signoff/pending` is empty.
 
 ## RTL freeze
 
