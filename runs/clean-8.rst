@@ -131,15 +131,33 @@ a held net (``FLW-0128``).
 The top's final layout is runs/wla_top_final_clean-8.png, written by
 flow/picture.tcl in the make.
 
-4. Not Finished
-===============
+4. Sign-off of the Top, and Not Finished
+========================================
 
-When this record was written (02:30), the top's sign-off had passed
-every check it had reached (``slack``, ``clocks``, ``sdc``, ``power``,
-``lvs``, ``electrical``, ``macros`` and the function checks) and was
-still running its ``routing``, ``drc`` and ``ir`` checks. Not finished,
-and so not judged: the top's sign-off verdict, the ECO top's script and
-sign-off, the project's scripts after them (four-state check, scan shift
-through the routed chains, the targets, the ECO names, and the make's
-own run of flat timing), the hand-off views, and ``signoff run
---release``. The session's stop ends the run.
+``SIGNOFF FAIL wla_top (not signed off): 28 passed; failed: record``.
+Every check of the layout passed, ``goals`` and ``levels`` included; the
+one failure is the record, whose top row still holds release 1.0's setup
+slack:
+
+::
+
+    fail setup_slack_ns: 0.058698, recorded as 0.014766 (within 0.0222)
+    figures: ... cell_area_um2=3657.9 wire_length_um=2.9601e+05 power_mw=187.37 period_ns=1.111 setup_slack_ns=0.058698 hold_slack_ns=0.00518 ...
+
+So the top has setup +58.7 ps at SS, hold +5.2 ps at FF and 3,657.9 um2
+of standard cells (goal 3,800 um2) at sign-off.
+
+The ECO top's sign-off had reached its ``slack`` check, which fails
+hold on one scan link in both modes at SS, TT and FF:
+
+::
+
+    fail hold/func/FF: -0.015297 ns (at least 0), u_csr/desc_data[116]_reg/QN to u_csr/desc_data[118]_reg/SI; 1 of 6161 endpoints miss, by 0.0153 ns in all
+
+``desc_data[116]`` is the descriptor bit that the ECO handles by moving
+an existing register's clock pin (record ECO-1). Its cause in this build
+has not been looked at. The ECO top's verdict, the project's scripts on
+both revisions (four-state check, scan shift, the targets, the ECO
+names, and the make's own run of flat timing), the hand-off views and
+``signoff run --release`` had not finished when this record was written,
+and the session's stop ends the run.

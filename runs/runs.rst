@@ -273,11 +273,11 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - Runs clean-6 and clean-7
    * - clean-8
      - both
-     - ``make signoff`` of cb6fb31 from a clean clone, continued at f6b7886 from the top's route stage after its first finishing round stopped (DRT-1231); both partition sign-offs pass with ``record``; flat timing by hand passes at SS and FF; the top's sign-off, the ECO top and the scripts not finished at the time of the record
-     - +0.090, +0.062 (flow)
+     - ``make signoff`` of cb6fb31 from a clean clone, continued at f6b7886 from the top's route stage after its first finishing round stopped (DRT-1231); both partition sign-offs pass with ``record``; ``wla_top`` fails only ``record`` (setup row of release 1.0); flat timing by hand passes at SS and FF; the ECO top's sign-off fails hold by 15.3 ps on one scan link; scripts and hand-off not finished
+     - +0.090, +0.059
      - 0
-     - +0.004, +0.005 (flow)
+     - +0.004, +0.005
      - 0
      - 0
-     - 2,324, 3,658 (flow)
+     - 2,324, 3,658
      - Run clean-8

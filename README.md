@@ -133,12 +133,17 @@ the top's first finishing round stopped, so it is not a release build:
 | Flat hold at FF | +6.7 ps | **-8.2 ps** | +5.2 ps (+10.7 ps into the partitions) | >= 0 |
 
 `SIGNOFF PASS wla_simd` and `SIGNOFF PASS wla_simd_eco` came with
-`record` passing. Flat timing of `clean-8` was run by hand on the top's
-sign-off netlist and parasitics and passed at SS and FF. Open: the top's
-sign-off verdict, the ECO top's sign-off, the project's scripts on both
-revisions, the hand-off views and the release runs of `clean-8`, which
-had not finished at the session's end; and the release itself, which
-needs one clean `make signoff` of one commit. `signoff/pending` is empty.
+`record` passing. `wla_top` passed every check but `record`, whose top row
+still holds release 1.0's setup slack (+58.7 ps now, recorded +14.8 ps);
+it has hold +5.2 ps at FF and 3,657.9 um2. Flat timing of `clean-8` was
+run by hand on the top's sign-off netlist and parasitics and passed at SS
+and FF. The ECO top's sign-off fails hold by 15.3 ps on one scan link,
+`u_csr/desc_data[116]_reg` to `desc_data[118]_reg/SI`, whose cause has
+not been looked at. Open: that miss, the top's record row, the project's
+scripts on both revisions, the hand-off views and the release runs of
+`clean-8`, which had not finished at the session's end; and the release
+itself, which needs one clean `make signoff` of one commit.
+`signoff/pending` is empty, since no release build stands to list against.
 
 ## RTL freeze
 
