@@ -155,7 +155,7 @@ hold on one scan link in both modes at SS, TT and FF:
     fail hold/func/FF: -0.015297 ns (at least 0), u_csr/desc_data[116]_reg/QN to u_csr/desc_data[118]_reg/SI; 1 of 6161 endpoints miss, by 0.0153 ns in all
 
 ``desc_data[116]`` is the descriptor bit that the ECO handles by moving
-an existing register's clock pin (record ECO-1). Its cause in this build
+an existing register's clock pin (record Runs eco-1 and eco-2). Its cause in this build
 has not been looked at. The ECO top's verdict, the project's scripts on
 both revisions (four-state check, scan shift, the targets, the ECO
 names, and the make's own run of flat timing), the hand-off views and
