@@ -1340,6 +1340,21 @@ Launch-disable Top       ``g_fence_sync``          8     Synchronizer of        
 With both ECOs the partition's chains 0 and 1 grow from 594 flops to 596 and
 595, and the top's chains 16 and 18 from 1,159 and 362 to 1,169 and 367.
 
+Descriptor bit 116 keeps its register, ``u_csr/desc_data[116]_reg``, whose
+clock pin moves from the word 3 gate to the leaf of bit 115 under the word 2
+gate, since the ECO revision writes it with ``DESC_DATA2``. The register keeps
+its place in the chain, which the flow orders by clock leaf (section 12.3),
+so both of its scan links then join two leaves: the link from its
+predecessor and the link to ``desc_data[118]_reg``, whose leaf is 37 ps later
+at FF. The ECO script times both links, and the links around each new flop,
+with ``scan_en`` free, as the flow's hold repair times scan links, and
+buffers each to the flow's hold margin. With ``scan_en`` held at 1 the timer
+passes no clock edge through a clock gate, so the registers behind the word
+gates were untimed there: the link into ``desc_data[118]_reg`` got no buffer
+and missed hold by 15.3 ps at FF in both modes (record Run clean-8, section
+4). With ``scan_en`` free the script reads -16.5 ps on it and adds two
+buffers.
+
 14.3.6 ECO flow
 ~~~~~~~~~~~~~~~
 

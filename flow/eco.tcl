@@ -56,7 +56,8 @@ lassign [eco_add_flops $eco_flops] flops scan_pins
 lassign [eco_rewire $eco_rewire] left_nets joined_nets
 set left   [lmap net $left_nets {$net getName}]
 set joined [lmap net $joined_nets {$net getName}]
-set clock_nets [eco_move_clocks $eco_clock_moves]
+lassign [eco_move_clocks $eco_clock_moves] clock_nets moved_scan_pins
+set scan_pins [concat $scan_pins $moved_scan_pins]
 lassign [eco_sweep $left] swept swept_inputs
 utl::info FLW 120 "[llength $gates] gates and [llength $flops] flops added,\
     [llength $eco_rewire] pins moved, [llength $swept] dead gates removed."
@@ -92,8 +93,13 @@ foreach flop $flops {
 }
 eco_hold_buffers $endpoints $hold_margin $eco_hold_buffer
 
-# The new links of the scan chains are timed in shift mode
-set_case_analysis 1 [get_ports scan_en]
+# The new links of the scan chains, and the links of a register whose
+# clock pin moved, are timed with scan_en free, as the flow's hold repair
+# times the scan links. OpenSTA passes no rising edge through a clock gate
+# whose SE is held at 1, so with scan_en held at 1 every register behind a
+# clock gate was untimed here, and the link into desc_data[118]_reg, 15.3
+# ps short of hold at FF in run clean-8, got no buffer.
+unset_case_analysis [get_ports scan_en]
 eco_hold_buffers $scan_pins $hold_margin $eco_hold_buffer
 set_case_analysis 0 [get_ports scan_en]
 

@@ -206,10 +206,12 @@ proc eco_rewire {entries} {
 }
 
 # Moves the clock pin of each listed register to the clock net of the
-# other. Returns the names of the nets it left and joined.
+# other. Returns the names of the nets it left and joined, and the scan
+# inputs of the links that the move puts between two clock leaves.
 proc eco_move_clocks {moves} {
     set block [ord::get_db_block]
     set nets {}
+    set scan_pins {}
     foreach {flop_name neighbour_name} $moves {
         set flop [$block findInst [eco_escaped $flop_name]]
         set neighbour [$block findInst [eco_escaped $neighbour_name]]
@@ -223,8 +225,17 @@ proc eco_move_clocks {moves} {
         $pin connect $new
         lappend nets [$old getName] [$new getName]
         utl::info FLW 106 "$flop_name moved from [$old getName] to [$new getName]."
+
+        # The register keeps its place in the chain, so both of its scan
+        # links now join two leaves: the one into its own scan input and
+        # the one from its output to the next register's.
+        lappend scan_pins [$flop findITerm SI]
+        set successor [eco_scan_successor [[$flop findITerm QN] getNet]]
+        if {$successor ne "NULL"} {
+            lappend scan_pins $successor
+        }
     }
-    return $nets
+    return [list $nets $scan_pins]
 }
 
 # Removes the named nets once nothing reads them, and their drivers once

@@ -42,11 +42,11 @@ wla_top,core_area_um2,122328
 wla_top,die_area_um2,124285
 wla_top,excepted_endpoints,1308
 wla_top,exceptions,8
-wla_top,hold_slack_ns,0.022972
+wla_top,hold_slack_ns,0.00518
 wla_top,max_delays_ns,5.111
 wla_top,period_ns,1.111
 wla_top,power_mw,187.883
-wla_top,setup_slack_ns,0.014766
+wla_top,setup_slack_ns,0.058698
 wla_top,synth_cells,23106
 wla_top,timed_endpoints,18404
 wla_top,wave_issue_lane_cycles,96
