@@ -155,9 +155,72 @@ hold on one scan link in both modes at SS, TT and FF:
     fail hold/func/FF: -0.015297 ns (at least 0), u_csr/desc_data[116]_reg/QN to u_csr/desc_data[118]_reg/SI; 1 of 6161 endpoints miss, by 0.0153 ns in all
 
 ``desc_data[116]`` is the descriptor bit that the ECO handles by moving
-an existing register's clock pin (record Runs eco-1 and eco-2). Its cause in this build
-has not been looked at. The ECO top's verdict, the project's scripts on
+an existing register's clock pin (record Runs eco-1 and eco-2). Its cause
+is given in section 5. The ECO top's verdict, the project's scripts on
 both revisions (four-state check, scan shift, the targets, the ECO
 names, and the make's own run of flat timing), the hand-off views and
 ``signoff run --release`` had not finished when this record was written,
 and the session's stop ends the run.
+
+5. The ECO Top's Hold Miss, and Run eco-3
+==========================================
+
+The top's ECO moves the clock pin of ``u_csr/desc_data[116]_reg`` from
+the word 3 gate's leaf to the leaf of bit 115 under the word 2 gate
+(``FLW-0106``). The register keeps its place in its scan chain, which the
+flow now orders by clock leaf, so its link to ``desc_data[118]_reg``, still
+on the word 3 leaf, joins two leaves. At FF the launch reaches the moved
+register at 93.5 ps and the capture reaches ``desc_data[118]_reg`` at
+130.4 ps, and the unbuffered link misses hold by 15.3 ps. In release 1.0
+(run ``clean-5r``'s routed netlist) the chains ran in placement bands, the
+register's successor was ``desc_data[205]_reg`` on the word 6 leaf, and
+the base flow's hold repair had put three buffers on that link, which kept
+its hold after the move.
+
+The ECO script buffers the links around each new flop up to the flow's
+hold margin, but it timed them with ``scan_en`` held at 1, and OpenSTA
+passes no rising clock edge through a clock gate whose SE is held at 1.
+Every register behind a clock gate was therefore untimed there, and a
+session that repeats the script's steps on clean-8's routed top reads no
+path at all into ``desc_data[118]_reg/SI``, before the move and after it.
+The moved register's links were also not among the pins the script
+buffers.
+
+Commit ce1d0b2 times those links with ``scan_en`` free, as the flow's own
+hold repair does, and adds both links of a moved register to them. Run
+``eco-3`` ran the top's ECO script of that commit, with the Makefile's
+routing rounds, on clean-8's routed top and ECO partition views:
+
+::
+
+    [INFO FLW-0113] eco_hold_0 ahead of u_csr/desc_data\[118\]_reg/SI, which had -16.5 ps of hold slack.
+    [INFO FLW-0113] eco_hold_1 ahead of u_csr/desc_data\[118\]_reg/SI, which had -4.6 ps of hold slack.
+    [INFO FLW-0123] 99 cells added (82 gates, 15 flops, 2 hold buffers), 19 spares used, 45 removed, 0 start cells moved, 251 nets to route.
+
+Its routing rounds left 15, 3, 3 and 0 markers, releasing 7, 1 and 1 held
+nets, and the spliced wiring shared no marker with a held net
+(``FLW-0128``); it took 1,355 s. ``signoff run signoff/wla_top_eco.toml
+--record`` on it passed every check but ``levels``, which fails because no
+sign-off of the ECO partition had been run in that folder (``no run of its
+own has judged this GDS``). ``slack`` passed at every mode and corner:
+setup +65.0 ps at SS and hold +3.3 ps at FF (``csr_wdata[19]`` to
+``u_csr/write_data_q[19]_reg``; +5.1 ps in ``core_clk``). Its figures were
+committed to runs/signoff.csv (commit 5337b24), except power: without the
+ECO partition's own run the partitions counted as zero (19.47 mW), so the
+recorded 181.754 mW stays, which 19.47 mW plus four times the ECO
+partition's 40.59 mW matches within 0.1%.
+
+The partition's ECO script of the same commit, run on clean-8's routed
+partition, added the same 98 cells with no hold buffer, as in clean-8, and
+was stopped in its routing.
+
+A weakness that run ``eco-3`` showed and that is not fixed: an OpenROAD
+session that reads the ECO top's database and then its flow SPEF reports
+``STA-1650 ... not found`` for 625 SPEF entries, every one of them a net or
+pin of the new fence synchronizers (``u_csr/g_fence_sync[0..3]``), so the
+flow's own final timing report of the ECO top and ``scripts/hold_census.tcl``
+time those nets without wire parasitics. Sign-off extracts its parasitics
+afresh and is not affected; flat timing reads the ECO top's netlist rather
+than its database, and its logs of run ``clean-5`` carry no such warning.
+The cause has not been found.
+
