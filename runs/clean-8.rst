@@ -222,5 +222,13 @@ flow's own final timing report of the ECO top and ``scripts/hold_census.tcl``
 time those nets without wire parasitics. Sign-off extracts its parasitics
 afresh and is not affected; flat timing reads the ECO top's netlist rather
 than its database, and its logs of run ``clean-5`` carry no such warning.
-The cause has not been found.
+The cause, as far as it was measured: the database keeps the synthesized
+module hierarchy (38 module instances), and the ECO script creates its
+cells and nets in the top module under flat names. New cells and nets
+whose path is a module instance of the base revision, such as
+``u_csr/eco_gate_1``, gave no warning; the fence synchronizers' path ``u_csr/g_fence_sync[N].u_fence_sync``
+is new in the ECO revision and has no module instance, and
+``sta::find_net`` returns nothing for
+``u_csr/g_fence_sync\[0\].u_fence_sync/eco_net_108`` while the database's
+``findNet`` finds it. It is not fixed.
 
