@@ -53,13 +53,14 @@ the port budgets at the register nearest the mean clock arrival of the
 layout it reads. The written copy names that register as the reference
 pin of every port delay, and reads without the flow's procedures.
 
-The following table gives the run that made each revision's databases.
+The following table gives the run that made each revision's databases:
+run ``clean-9`` for release 1.1 and run ``clean-5`` for release 1.0.
 
 =============== ============================= ==============================
 Revision        Partition                     Top level
 =============== ============================= ==============================
-Base (B)        ``clean-5``                   ``clean-5``
-ECO             ``clean-5``                   ``clean-5``
+Base (B)        ``clean-9`` (1.1)             ``clean-9`` (1.1)
+ECO             ``clean-9`` (1.1)             ``clean-9`` (1.1)
 =============== ============================= ==============================
 
 The SRAMs have typical views only. Every figure that rests on them is an
@@ -143,19 +144,21 @@ own registers. Both levels assume that these two means coincide. The
 partition's views stage writes its mean register latency beside each
 timing model, and the top's clock tree puts each partition's clock pin that
 much ahead of the top's registers. The following table gives the figures of
-run ``clean-5``.
+run ``clean-9`` (release 1.1) and, in brackets, of run ``clean-5`` (release
+1.0).
 
-=================================== ========== ========== ==========
-Partition mean register latency     SS         TT         FF
-=================================== ========== ========== ==========
-Base revision                       203.9 ps   158.9 ps   134.4 ps
-ECO revision                        204.2 ps   159.1 ps   134.6 ps
-=================================== ========== ========== ==========
+=================================== ==================== ==================== ====================
+Partition mean register latency     SS                   TT                   FF
+=================================== ==================== ==================== ====================
+Base revision                       205.5 ps (203.9)     160.2 ps (158.9)     135.6 ps (134.4)
+ECO revision                        205.7 ps (204.2)     160.4 ps (159.1)     135.8 ps (134.6)
+=================================== ==================== ==================== ====================
 
-In run ``clean-5`` flat timing measured the partitions' registers from
-5.2 ps before to 6.9 ps after the top's at SS, and 6.9 to 16.5 ps after
-them at FF, so a chip that times the partition alone should allow for that
-offset on the partition's ports.
+In run ``clean-9`` flat timing measured the partitions' registers from
+5.9 ps before the top's to level with them at SS, and 13.1 to 17.4 ps after
+them at FF (release 1.0: 5.2 ps before to 6.9 ps after at SS, 6.9 to 16.5
+ps after at FF), so a chip that times the partition alone should allow for
+that offset on the partition's ports.
 
 The partition's input and output budgets are 0.50 ns on its ``lnc_``,
 ``vrf_`` and ``ret_`` ports and 0.55 ns on its ``wg_``, ``avail_`` and

@@ -884,53 +884,69 @@ cells against the 150 that an ECO may add at one level.
 The ECOs add cells and reroute nets inside a grid, a clock tree and a scan
 order that stay as the base revision built them. Each ECO must leave every
 figure below within its limit, so the margin of the base revision is what
-the ECOs get. The following table gives the margins of run ``clean-4`` at
-sign-off; run ``clean-5`` gave the same figures.
+the ECOs get. The following table gives the margins at sign-off of release
+1.0 (run ``clean-4``; run ``clean-5`` gave the same figures) and of release
+1.1 (run ``clean-9``).
 
-======================================= ================ ============== ===========
-Figure                                  Limit            Base revision  Margin
-======================================= ================ ============== ===========
-Partition setup slack, SS               >= 0             +84.8 ps       84.8 ps
-Partition hold slack, FF                >= 0             +11.6 ps       11.6 ps
-Partition port registers from the mean  55.6 ps          18.0 ps        37.6 ps
-Partition clock-pin slew, TT            60 ps            28.8 ps        31.2 ps
-Partition static IR drop, worst rail    1.5%             0.77% (VSS)    0.73 points
-Top setup slack, SS                     >= 0             +23.0 ps       23.0 ps
-Top hold slack, FF                      >= 0             +6.7 ps        6.7 ps
-Top worst slew                          320 ps           319.9 ps       0.1 ps
-Top static IR drop, worst rail          1.5%             0.98% (VSS)    0.52 points
-Both levels' IR drop, worst rail        3%               1.75% (VSS)    1.25 points
-Flat timing, setup at SS                >= 0             +5.0 ps        5.0 ps
-Flat timing, hold at FF                 >= 0             +6.7 ps        6.7 ps
-======================================= ================ ============== ===========
+======================================= ================ ============== ============== ===========
+Figure                                  Limit            Release 1.0    Release 1.1    Margin, 1.1
+======================================= ================ ============== ============== ===========
+Partition setup slack, SS               >= 0             +84.8 ps       +90.2 ps       90.2 ps
+Partition hold slack, FF                >= 0             +11.6 ps       +4.1 ps        4.1 ps
+Partition port registers from the mean  55.6 ps          18.0 ps        29.3 ps        26.3 ps
+Partition clock-pin slew, TT            60 ps            28.8 ps        31.8 ps        28.2 ps
+Partition static IR drop, worst rail    1.5%             0.77% (VSS)    0.76% (VSS)    0.74 points
+Top setup slack, SS                     >= 0             +23.0 ps       +58.7 ps       58.7 ps
+Top hold slack, FF                      >= 0             +6.7 ps        +5.2 ps        5.2 ps
+Top port registers from the mean        55.6 ps          15.3 ps        43.9 ps        11.7 ps
+Top worst slew                          320 ps           319.9 ps       246.4 ps       73.6 ps
+Top static IR drop, worst rail          1.5%             0.98% (VSS)    0.91% (VSS)    0.59 points
+Both levels' IR drop, worst rail        3%               1.75% (VSS)    1.67% (VSS)    1.33 points
+Flat timing, setup at SS                >= 0             +5.0 ps        +27.2 ps       27.2 ps
+Flat timing, hold at FF                 >= 0             +6.7 ps        +5.2 ps        5.2 ps
+======================================= ================ ============== ============== ===========
 
 The 150 cells of an ECO draw well under 1% of a level's power, so the drop
-margins hold. In the partition the worst hold path runs from the
-``wg_data`` inputs into the workgroup-entry registers, which the
-bank-group change does not touch. At the top it runs from
-``u_dispatch/work_dim_y_log[3]_reg`` to ``u_select/wg_data[303]_reg``,
-whose gated subtree is clocked 58 ps later; the paths from the partitions'
-outputs keep 19.7 ps in flat timing. The top's worst slew sits at the far
-end of the 160 um net ``work_waves[0]``, which the last detailed route
-made 41 ps slower than in run ``clean-3``: an ECO must not reroute it. Flat
-setup at SS is thinnest on the retire inputs of SIMD 2, which neither
-change touches.
+margins hold.
 
-The flow of release 1.1 moves these margins. In run ``clean-7`` (commit
-a345e37) the top's worst slew is 297.2 ps, on a leaf buffer's input, and
-``work_waves[0]`` no longer binds; flat setup at SS is +17.3 ps, and the
-retire inputs keep +75.2 ps, having lost their hold buffers; hold at FF
-is +4.1 ps in the partition and +2.5 ps at the top. Flat hold at FF fails
-by 8.2 ps on the ``wg_data`` inputs of SIMD 1's workgroup entries and by
-0.6 ps on its ``ret_slot[1]`` input, because the partition's timing views
-counted the inputs' drivers into their hold arcs (section 12.2). In run
-``clean-8``, with the views written without them, flat timing passes:
-hold at FF +5.2 ps (inside the top), +10.7 ps into the partitions'
-inputs and +8.0 ps from their outputs; setup at SS +27.2 ps, on the
-retire inputs, which regained hold buffers. That run is not a clean
-build of one commit (record Run clean-8), so until a release build
-states them, the margins of the table above, from release 1.0, are the
-ones that stand.
+The three thin margins of release 1.0 were each taken at their cause in
+release 1.1 (section 12.3):
+
+- The top's worst slew, 319.9 ps at the far end of the 160 um net
+  ``work_waves[0]``, came from the last detailed route of a top whose
+  finishing stage repaired on estimated parasitics. Release 1.1 repairs
+  in a second round on the extraction of the first round's routing, and
+  the worst slew is 246.4 ps, at ``u_select/_1086_/Y``.
+- Flat setup at SS, +5.0 ps on the retire inputs of SIMD 2, was spent by
+  three hold buffers and the input buffer between ``simd2_ret_slot[1]``
+  and the partition pin, put in by the top's repair to 25 ps above the
+  uncertainty. Release 1.1 repairs to 5 ps on routed wires; with the 15
+  ps of hold uncertainty that the top's flow gives paths into the
+  partitions (section 12.2) the retire inputs still take hold buffers,
+  and flat setup is +27.2 ps, still on a retire input
+  (``simd0_ret_slot[1]``).
+- The top's hold at FF, +6.7 ps, was what the repair to 25 ps above the
+  uncertainty left after a last clock balance on estimated parasitics.
+  Release 1.1 repairs to 5 ps on routed wires, so the top's hold at FF,
+  +5.2 ps (``u_dispatch/work_flags[9]_reg`` to
+  ``u_select/wg_data[293]_reg``), is that target, not a remainder. The
+  partition's is 4.1 ps, 0.9 ps short of the target, because its second
+  finishing round repairs five buffers whose nets carry estimated
+  parasitics. An ECO path that lands on these registers needs its own
+  hold repair, which the ECO scripts give every changed D input and scan
+  link (section 14.3.5). In the ECO revision the top's least hold is
+  +3.3 ps, on the input ``csr_wdata[19]`` to ``u_csr/write_data_q[19]_reg``,
+  which the flow's hold repair also left at its target (+5.1 ps in
+  ``core_clk``).
+
+Release 1.1 gives up margin in two figures. The top's port registers lie
+43.9 ps from the mean clock arrival at SS (``u_lds_alloc/legal_q[28]_reg``),
+against 15.3 ps in release 1.0, and 11.7 ps remain; the cause of the
+change was not measured. An ECO flop takes the clock leaf of its
+neighbour (section 14.3.5) and so does not move this figure. The paths
+from the partitions' outputs keep +8.0 ps of flat hold at FF, against
++19.7 ps in release 1.0, with the partitions' registers 13 to 17 ps after
+the top's at FF; the cause of that change was not measured either.
 
 14. Late Changes
 ================

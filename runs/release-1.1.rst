@@ -277,6 +277,10 @@ sign-off passed it.
 5. Not Done
 ===========
 
+This section stood when runs ``clean-6`` and ``clean-7`` were recorded.
+Release 1.1 has since been made by run ``clean-9`` (record Run clean-9:
+Release 1.1), which replaces every item below.
+
 - Release 1.1 is not made. Run ``clean-7`` fails flat timing (above), so
   its commit cannot be the release. The fix was built in run ``clean-8``
   (record Run clean-8), which is not a clean build of one commit.

@@ -281,3 +281,23 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 2,324, 3,658
      - Run clean-8
+   * - eco-3
+     - top, ECO revision
+     - the top's ECO script of commit ce1d0b2 (scan links timed with ``scan_en`` free, both links of the moved register buffered) on clean-8's routed top: 99 cells added, 2 of them hold buffers on ``desc_data[118]_reg/SI``; ``wla_top_eco`` passes every check but ``levels`` (no ECO partition sign-off in its folder); ``--record`` of its figures except power
+     - +0.065
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 3,667
+     - Run clean-8
+   * - clean-9
+     - both
+     - release 1.1: ``make signoff`` of 5337b24 from a clean clone with an empty HOME, 4 h 30 min, status 0; ``SIGNOFF PASS`` at all four configurations with ``record`` and the cell-area goals; every own script passes on both revisions; ``signoff run --release`` gives ``SIGNOFF PASS`` at all four, each with the make's figures
+     - +0.090, +0.059
+     - 0
+     - +0.004, +0.005
+     - 0
+     - 0
+     - 2,324, 3,658
+     - Run clean-9: Release 1.1

@@ -13,137 +13,135 @@ SRAM macros.
 
 ![Top level after routing: four partitions along the south edge, the top's logic and SRAMs in the north band](runs/wla_top_final.png)
 
-**Release 1.0 is the build of commit f8ecfca, both revisions.** One whole
-`make signoff` from a clean checkout of that commit (run `clean-5`, record
-Release 1.0) gives `SIGNOFF PASS` at both levels of the base revision
+**Release 1.1 is the build of commit 5337b24, both revisions.** One whole
+`make signoff` from a clean checkout of that commit (run `clean-9`, record
+Run clean-9: Release 1.1), with `build/` linked to an empty folder and an
+empty `HOME`, gives `SIGNOFF PASS` at both levels of the base revision
 (`wla_simd`, `wla_top`) and of the ECO revision (`wla_simd_eco`,
-`wla_top_eco`), and every project script passes on both revisions: the
-four-state check, the scan shift through every chain, flat timing of the
+`wla_top_eco`), the cell-area goals and `record` included, and every
+project script passes on both revisions: the four-state check, the
+chain-order check, the scan shift through every chain, flat timing of the
 top with its four partitions at SS and FF, the targets and the ECO names.
-`signoff run --release` gives `SIGNOFF PASS` at each of the four
-configurations on that run's databases, and `make handoff` built every view.
-The flow has changed since f8ecfca on the way to release 1.1, which is
-not made yet (see "Toward release 1.1" below). What is open at release
-1.0 is listed under "Open at release 1.0" below.
+`signoff run --release` gives `SIGNOFF PASS` at each of the four configurations on that run's databases, and
+`make handoff` built every view. The commits after 5337b24 change only
+documents and run records.
+
+Release 1.1 recovers the hold buffers of release 1.0 at their cause
+(records Hold Buffer Census and Run dev-1, Run clean-9: Release 1.1): scan
+chains are stitched again after the clock tree in the tree's order, hold
+is repaired to derived targets, the top's finishing stage repairs on the
+extraction of its own routing, and the partition's timing views leave the
+inputs' drivers out. The RTL is unchanged.
+
+**Release 1.0 is the build of commit f8ecfca, both revisions** (run
+`clean-5`, record Release 1.0), and stays the earlier release. It gave
+`SIGNOFF PASS` at all four configurations, with the figures of that
+record.
 
 ## Targets and results
 
 The following table gives each target of the requirements against the
-figures of run `clean-5` for both revisions, unless another run is named
+figures of run `clean-9` for both revisions, unless another run is named
 (runs are recorded in `runs/`). Paths through the SRAMs rest on their
 typical-only views and are estimates, as are the SRAMs' power and the drop
 that follows from it.
 
 | Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.111 ns, slack >= 0 | +0.085 ns | +0.085 ns |
-| Hold at FF, partition | slack >= 0 | +0.012 ns | +0.011 ns |
-| Core clock, setup at SS, top | 1.111 ns, slack >= 0 | +0.023 ns | +0.023 ns |
-| Hold at FF, top | slack >= 0 | +0.007 ns | +0.007 ns |
-| Flat timing, top with its partitions | slack >= 0 | setup +5.0 ps at SS, hold +6.7 ps at FF (+19.7 ps from the partitions' outputs) | setup +5.5 ps, hold +7.2 ps (+19.6 ps) |
-| Partition and top registers on one mean clock arrival (R11) | none given | partitions from 5.2 ps before to 6.9 ps after the top at SS, 6.9 to 16.5 ps after it at FF | the same |
-| Slew, top | 320 ps | 319.9 ps, at the far end of one 160 um net (record Clean Builds of Revision B) | 319.9 ps |
-| Slew, partition | 320 ps | 287 ps | 287 ps |
-| Clock-pin slew, partition and top | 60 ps | 28.8 ps and 34.3 ps at TT | 28.8 ps and 34.3 ps |
-| Clock insertion delay and skew, top | none given | 506 ps, 146 ps at SS | 506 ps, 146 ps |
-| Port registers from the mean clock arrival, partition | 5% of the period (55.6 ps) | 18.0 ps at SS | 18.0 ps |
-| Static IR drop, partition share | 1.5% | VDD 0.655%, VSS 0.769% | VDD 0.537%, VSS 0.590% |
-| Static IR drop, top share | 1.5% | VDD 0.904%, VSS 0.984% | VDD 0.903%, VSS 0.963% |
-| Static IR drop, both levels | 3% per rail | VDD 1.558%, VSS 1.754% | VDD 1.440%, VSS 1.553% |
+| Core clock, setup at SS, partition | 1.111 ns, slack >= 0 | +0.090 ns | +0.090 ns |
+| Hold at FF, partition | slack >= 0 | +0.004 ns | +0.004 ns |
+| Core clock, setup at SS, top | 1.111 ns, slack >= 0 | +0.059 ns | +0.065 ns |
+| Hold at FF, top | slack >= 0 | +0.005 ns | +0.003 ns (`csr_wdata[19]`; `core_clk` +0.005 ns) |
+| Flat timing, top with its partitions | slack >= 0 | setup +27.2 ps at SS, hold +5.2 ps at FF (+10.7 ps into the partitions, +8.0 ps from their outputs) | setup +26.8 ps, hold +3.3 ps (+10.4 ps, +7.3 ps) |
+| Partition and top registers on one mean clock arrival (R11) | none given | partitions from 5.9 ps before to 0.0 ps after the top at SS, 13.1 to 17.4 ps after it at FF | within 0.1 ps of the base |
+| Slew, top | 320 ps | 246.4 ps | 253.2 ps |
+| Slew, partition | 320 ps | 282 ps | 282 ps |
+| Clock-pin slew, partition and top | 60 ps | 31.8 ps and 29.0 ps at TT | 31.8 ps and 31.0 ps |
+| Clock insertion delay and skew, top | none given | 502.5 ps, 201.9 ps at SS | 502.9 ps, 201.9 ps |
+| Port registers from the mean clock arrival, partition and top | 5% of the period (55.6 ps) | 29.3 ps and 43.9 ps at SS | 29.4 ps and 43.5 ps |
+| Static IR drop, partition share | 1.5% | VDD 0.650%, VSS 0.756% | VDD 0.545%, VSS 0.594% |
+| Static IR drop, top share | 1.5% | VDD 0.904%, VSS 0.910% | VDD 0.903%, VSS 0.910% |
+| Static IR drop, both levels | 3% per rail | VDD 1.554%, VSS 1.666% | VDD 1.448%, VSS 1.504% |
 | Channels between partitions | at most 10 um | 4.32 um | 4.32 um |
 | Bench runs on the RTL | every run passes | 12 of 12 sign-off runs pass, `+test=junk_retire` among them | every run of the patched bench passes |
 | Launch latency, uncontended | at most 14 cycles | 9 cycles (7 without LDS) | 9 cycles |
 | Wave issue, lane cycles per wave | 96 / G cycles a wave, G from 8 to 16 | 6 cycles a wave at G = 16 | the same |
 | ID lanes G | 8 to 16 | 16 | 16 |
-| Partition cells | about 24,000 (estimate) | 14,221 synthesized, 20,762 placed (192 spare) | 14,326 synthesized, 20,859 placed |
-| Top cells | about 15,000 (estimate) | 23,106 synthesized, 34,704 placed (192 spare) | 23,259 synthesized, 34,781 placed |
+| Partition cells | about 24,000 (estimate) | 14,221 synthesized, 18,197 placed (192 spare) | 14,326 synthesized, 18,290 placed |
+| Top cells | about 15,000 (estimate) | 23,106 synthesized, 29,963 placed (192 spare) | 23,259 synthesized, 30,017 placed |
+| Cell area, partition and top (goals of release 1.1) | at most 2,375 and 3,800 um2 | 2,323.7 and 3,657.9 um2 | 2,333.0 and 3,667.4 um2 |
+| Hold buffers, partition and top (`scripts/hold_census.tcl`) | none given | 2,208 and 566 (release 1.0: 4,782 and 5,061) | 2,208 and 566 |
 | Partition starting utilization | 46% | 46.1% (record `rtl-freeze`) | frozen |
 | Partition outline | about 2:1 | 191.376 x 96.66 um (record `rtl-freeze`) | frozen |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | 0% |
 | Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | the same |
 | Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels |
 | DRC, LVS, routing markers | none | none at either level (drc on the windows that `signoff` draws) | none |
-| ECO cells added, partition and top | at most 150 each | \- | 102 and 122 |
-| ECO cells moved, partition and top | under 1% (207 and 343) | \- | 0 and 0 |
+| ECO cells added, partition and top | at most 150 each | \- | 98 and 99 |
+| ECO cells moved, partition and top | under 1% of the start database's placed cells | \- | 0 and 0 |
 
 ### ECO revision
 
 Both late changes are ECO scripts on the base revision's routed databases
-(Archway-WLA Specification, section 14). In run `clean-5` the partition's
-bank-group ECO adds 102 cells (95 gates, 3 flops, 4 hold buffers; 52 spare
-gates reused), moves none and takes 576 s; the top carries both changes in
-one script, which adds 122 cells (83 gates, 15 flops, 24 hold buffers; 18
-spare gates reused), moves none and takes 1,067 s (both beside other runs).
-Each ECO sign-off proves equivalence to the patched RTL and passes its
-`[frozen]` table against the base revision's routed database (ports, pins,
-pin order, outline, clock tree and placement, with the listed exceptions)
-and its goals on `cells_added` and `cells_moved`. The scan shift runs
-through the extended chains (2,379 and 12,209 flops).
+(Archway-WLA Specification, section 14). In run `clean-9` the partition's
+bank-group ECO adds 98 cells (95 gates, 3 flops, no hold buffer; 52 spare
+gates reused), moves none and takes 666 s; the top carries both changes in
+one script, which adds 99 cells (82 gates, 15 flops, 2 hold buffers; 19
+spare gates reused), moves none and takes 1,784 s beside the top's
+sign-off. The two hold buffers sit on the scan link from descriptor bit
+116, whose register the ECO moves to another clock gate (Archway-WLA
+Specification, section 14.3.5). Each ECO sign-off proves equivalence to
+the patched RTL and passes its `[frozen]` table against the base
+revision's routed database (ports, pins, pin order, outline, clock tree
+and placement, with the listed exceptions) and its goals on `cells_added`
+and `cells_moved`. The scan shift runs through the extended chains (2,379
+and 12,209 flops).
 
-### Open at release 1.0
+### Release 1.1 against release 1.0
 
-- Margins that an ECO or a metal-only change could use up (Archway-WLA
-  Specification, section 13.2): the top's worst slew passes by 0.1 ps on
-  one 160 um net (`work_waves[0]`), flat setup at SS passes by 5.0 ps on
-  the partitions' retire inputs, and hold at FF at the top by 6.7 ps.
-- The flow's last hold repair at the top runs after the last clock
-  balance on estimated parasitics that new nets lack (EST-0027), and about
-  15 ps are lost between its target and the final hold.
+| Figure | Release 1.0 (`clean-5`) | Release 1.1 (`clean-9`) | Limit or goal |
+|---|---|---|---|
+| Partition hold buffers, placed cells, cell area | 4,782; 20,762; 2,509.9 um2 | 2,208; 18,197; 2,323.7 um2 | 2,375 um2 |
+| Top hold buffers, placed cells, cell area | 5,061; 34,704; 4,006.5 um2 | 566; 29,963; 3,657.9 um2 | 3,800 um2 |
+| Hold buffers on scan inputs, partition and top | 2,848 and 3,638 | 53 and 26 | |
+| Partition setup SS, hold FF | +84.8, +11.6 ps | +90.2, +4.1 ps | >= 0 |
+| Top setup SS, hold FF | +23.0, +6.7 ps | +58.7, +5.2 ps | >= 0 |
+| Top worst slew | 319.9 ps | 246.4 ps | 320 ps |
+| Flat setup SS, hold FF | +5.0, +6.7 ps | +27.2, +5.2 ps | >= 0 |
+| Top skew, port skew at SS | 146.2, 15.3 ps | 201.9, 43.9 ps | port skew 55.6 ps |
+| Logic power, partition and top (clock, sequential, combinational, leakage) | 6.54 and 5.61 mW | 6.42 and 5.65 mW | |
+
+Release 1.0's figures are those of run `clean-5r`, its rebuild, which gave
+the same base figures as `clean-5`. The record Run clean-9: Release 1.1
+gives the level-by-level table, both revisions included.
+
+### Open at release 1.1
+
+- Thin margins (Archway-WLA Specification, section 13.2): hold at FF is
+  +4.1 ps in the partition and +5.2 ps at the top (+3.3 ps on the ECO
+  top's `csr_wdata[19]` input), against the 5 ps that the flow repairs to
+  on routed wires; the partition's last round repairs on estimated nets,
+  which leaves it 0.9 ps short of that target. The top's port registers
+  lie 43.9 ps from the mean clock arrival against 55.6 ps.
+- The top's finishing rounds each stop once on a scan-enable pin of
+  `u_select` (DRT-1231) and finish in a fresh session from the stopped
+  database; the cause of the stop has not been found.
+- The ECO top's database does not resolve the names of the new fence
+  synchronizers' nets when its flow SPEF is read (STA-1650, 625 entries),
+  so the flow's own timing of the ECO top and the hold census read those
+  nets without wire parasitics; sign-off extracts afresh and is not
+  affected (record Run clean-8, section 5).
+- The ECO top's census of release 1.0 fails on five chain ends that
+  neither mode times, so release 1.0's ECO top has no hold-buffer count.
 - Drc is judged on the windows that `signoff` draws, not the whole layout.
-- The ECO top's detailed routing is not repeatable to the marker between
-  runs (record Release 1.0, section 4).
+- Detailed routing of the ECO scripts is not repeatable to the marker
+  between machines or thread counts (record Release 1.0, section 4); it
+  repeated between runs `eco-3` and `clean-9`.
 - Four mutant survivors are argued, not proved (records Mutant Survivors
   Answered and Survivors Rechecked).
-
-### Toward release 1.1
-
-Release 1.0 stays the build of commit f8ecfca; release 1.1 is not made.
-Its goals are at most 2,375 um2 of standard cells in the partition and
-3,800 um2 at the top (record Hold Buffer Census and Run dev-1). Scan
-chains are stitched again after the clock tree in the tree's order, hold
-is repaired to derived targets (0 ps at the tree stage, 5 ps on routed
-wires; Archway-WLA Specification, section 12.3), the finishing stage
-repairs in two rounds, the second on the extraction of the first round's
-routing, and clock delay stages stand beside their driver.
-
-Run `clean-7` (commit a345e37, a clean build) met both area goals and
-failed flat hold at FF by 8.2 ps on paths into partition inputs. The
-cause was measured afterwards (record Runs clean-6 and clean-7, section
-4): the partition's timing views counted the budget's input driver into
-each input's hold arc, so the top read those paths 12.6 to 17.4 ps too
-optimistically. Commit cb6fb31 writes the views without input drivers,
-gives paths into the partitions 15 ps of hold uncertainty in the top's
-flow, checks the ECO's spliced wiring against held nets (the ECO
-partition of `clean-7` failed `routing` and `drc` on one such marker),
-and runs the ECO scripts beside the top's build. Commit f6b7886 lets a
-finishing round whose router stopped on a pin (DRT-1231) resume in a
-fresh session, since the router run again in the stopped session kept
-the markers of the stop.
-
-Run `clean-8` (record Run clean-8) began as a clean `make signoff` of
-cb6fb31, and was continued at f6b7886 from the top's route stage after
-the top's first finishing round stopped, so it is not a release build:
-
-| Figure | Release 1.0 | clean-7 | clean-8 | Limit or goal |
-|---|---|---|---|---|
-| Partition cells, area | 20,762; 2,509.9 um2 | 18,197; 2,323.7 um2 | 18,197; 2,323.7 um2 | 2,375 um2 |
-| Partition sign-off | PASS | FAIL (`record`) | PASS, ECO revision PASS | |
-| Top cells, area (flow's count in clean-8) | 34,704; 4,006.5 um2 | 30,427; 3,688.2 um2 | 29,963; 3,658 um2 | 3,800 um2 |
-| Flat setup at SS | +5.0 ps | +17.3 ps | +27.2 ps | >= 0 |
-| Flat hold at FF | +6.7 ps | **-8.2 ps** | +5.2 ps (+10.7 ps into the partitions) | >= 0 |
-
-`SIGNOFF PASS wla_simd` and `SIGNOFF PASS wla_simd_eco` came with
-`record` passing. `wla_top` passed every check but `record`, whose top row
-still holds release 1.0's setup slack (+58.7 ps now, recorded +14.8 ps);
-it has hold +5.2 ps at FF and 3,657.9 um2. Flat timing of `clean-8` was
-run by hand on the top's sign-off netlist and parasitics and passed at SS
-and FF. The ECO top's sign-off fails hold by 15.3 ps on one scan link,
-`u_csr/desc_data[116]_reg` to `desc_data[118]_reg/SI`, whose cause has
-not been looked at. Open: that miss, the top's record row, the project's
-scripts on both revisions, the hand-off views and the release runs of
-`clean-8`, which had not finished at the session's end; and the release
-itself, which needs one clean `make signoff` of one commit.
-`signoff/pending` is empty, since no release build stands to list against.
+- `lock` is not applicable in a build's clean clone, which has no locked
+  limits beside it; `signoff lock` in the working repository gives `LOCK
+  PASS`.
 
 ## RTL freeze
 
@@ -198,17 +196,18 @@ signs off the ECO revision at both levels (`signoff/wla_simd_eco.toml`,
 checks-eco`), and writes the hand-off views. Only `SIGNOFF PASS` at every
 level with every script passing is sign-off.
 
-Run `clean-5` (record Release 1.0) ran it from a clean checkout of
-f8ecfca in 4 h 7 min: 2 h 36 min for the base revision, with the
-partition's sign-off beside the top's build, and 1 h 31 min for the ECO
-revision and the hand-off.
+Run `clean-9` (record Run clean-9: Release 1.1) ran it from a clean
+checkout of 5337b24 in 4 h 30 min, with the release runs of the four
+configurations beside it. Run `clean-5` (record Release 1.0) ran it for
+f8ecfca in 4 h 7 min.
 
     signoff run --release -j 7 --out build/release/LEVEL signoff/LEVEL.toml
 
 This is the release run of one configuration (`wla_simd`, `wla_top`,
 `wla_simd_eco`, `wla_top_eco`) on the databases that `make signoff` built.
 Each needs its own `--out` folder, since a run empties its folder. The
-release of run `clean-5` ran all four and each gave `SIGNOFF PASS`.
+releases of runs `clean-5` and `clean-9` ran all four, and each gave
+`SIGNOFF PASS`.
 
     make handoff
 
