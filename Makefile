@@ -216,6 +216,19 @@ scan-check-final: $(SIMD)/6_final.v $(TOP)/6_final.v
 	tests/scan/run.sh wla_top --netlist $(TOP)/6_final.v --partition $(SIMD)/6_final.v
 
 # ----------------------------------------------------------------------
+# Reset domains
+# ----------------------------------------------------------------------
+# Synchronized resets traced to state that they do not clear, then a copy
+# that gates the core access with the core reset, which must fail
+.PHONY: reset-check reset-check-eco
+reset-check:
+	tests/resets/run.sh
+	tests/resets/run.sh broken
+
+reset-check-eco: eco-src
+	tests/resets/run.sh $(ECO_SRC)
+
+# ----------------------------------------------------------------------
 # Own sign-off scripts
 # ----------------------------------------------------------------------
 # These read the netlists, parasitics and reports of the last whole
@@ -290,6 +303,7 @@ ECO_RUNS := TOP_RUN=build/signoff/wla_top_eco SIMD_RUN=build/signoff/wla_simd_ec
 checks-eco: eco-src
 	@status=0; \
 	$(ECO_SRC)/tests/xcheck/run.sh || status=1; \
+	tests/resets/run.sh $(ECO_SRC) || status=1; \
 	tests/scan/run.sh wla_simd --netlist build/wla_simd_eco/6_final.v || status=1; \
 	tests/scan/run.sh wla_top --netlist build/wla_top_eco/6_final.v \
 	    --partition build/wla_simd_eco/6_final.v || status=1; \
@@ -307,14 +321,16 @@ pictures: $(SIMD)/6_final.odb $(TOP)/6_final.odb
 # ----------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------
-# Model and four-state checks, then bench, coverage and mutants at both
-# levels, then both netlists, the partition's placement with its floorplan
-# check and its clock tree with the chain order check, the early sign-off of both levels, and the design and bench checks
-# of the ECO revision at both levels. Every step runs even after a
-# failure, so one run shows all that failed.
+# Model, four-state and reset-domain checks, then bench, coverage and
+# mutants at both levels, then both netlists, the partition's placement
+# with its floorplan check and its clock tree with the chain order check,
+# the early sign-off of both levels, and the reset-domain, design and
+# bench checks of the ECO revision. Every step runs even after a failure,
+# so one run shows all that failed.
 ci:
 	@failed=""; \
 	$(MAKE) model-check xcheck || failed="$$failed model-xcheck"; \
+	$(MAKE) reset-check || failed="$$failed reset-check"; \
 	$(MAKE) bench-misses || failed="$$failed bench-misses"; \
 	$(SIGNOFF) run signoff/wla_top.toml --only lock,design,bench,coverage,mutants || failed="$$failed top-bench"; \
 	$(SIGNOFF) run signoff/wla_simd.toml --only lock,design,bench,coverage,mutants || failed="$$failed simd-bench"; \
@@ -325,6 +341,7 @@ ci:
 	$(SIGNOFF) run signoff/wla_simd.toml --early $(SIMD)/3_place.odb || failed="$$failed simd-early"; \
 	$(SIGNOFF) run signoff/wla_top.toml --early $(TOP)/1_synth.v || failed="$$failed top-early"; \
 	$(MAKE) eco-src || failed="$$failed eco-src"; \
+	tests/resets/run.sh $(ECO_SRC) || failed="$$failed eco-reset-check"; \
 	$(SIGNOFF) run signoff/wla_simd_eco.toml --only lock,design,bench --out build/signoff/ci_wla_simd_eco \
 	    || failed="$$failed simd-eco-bench"; \
 	$(SIGNOFF) run signoff/wla_top_eco.toml --only lock,design,bench --out build/signoff/ci_wla_top_eco \
@@ -450,7 +467,7 @@ signoff:
 	rm -f build/signoff-simd.rc build/signoff-simd-eco.rc; status=0; \
 	$(MAKE) -j2 -k signoff-top signoff-top-eco || status=1; \
 	test "$$(cat build/signoff-simd.rc 2>/dev/null)" = 0 || { echo "wla_simd did not sign off"; status=1; }; \
-	$(MAKE) -k xcheck check-chain-order check-chain-order-top scan-check-final flat-timing \
+	$(MAKE) -k xcheck reset-check check-chain-order check-chain-order-top scan-check-final flat-timing \
 	    check-targets check-names || status=1; \
 	$(MAKE) -k flat-timing-broken check-targets-broken check-names-broken || status=1; \
 	test "$$(cat build/signoff-simd-eco.rc 2>/dev/null)" = 0 || { echo "wla_simd_eco did not sign off"; status=1; }; \

@@ -369,6 +369,15 @@ Neither an allocation nor a release lowers R − O, so the figures that the top
 saw when it chose a partition still hold when the assignment arrives. Every
 assignment is therefore admitted on arrival.
 
+The argument needs each snapshot to show the bitmap that the next first fit
+reads. A search places its wave by the bitmap from before the edge that starts
+it, while a release can merge at that same edge. The snapshot of the search
+cycle therefore leaves out the segments released at that edge
+(``search_release_q``) and still counts the wave as owed, and the release
+enters the next snapshot, which already holds the placed wave. A snapshot that
+counted the release with the wave still owed could promise a run that the
+placement then splits.
+
 Admitted workgroups wait in ``wla_wg_queue``, which holds two. While both
 entries are full the partition publishes 0 slots and a run of 0, in the same
 snapshot that carries ``wg_admit``, so the top sends no third workgroup while
@@ -541,6 +550,17 @@ partitions, so the partitions leave reset one ``core_clk`` edge after the
 top-level logic. No port can observe the extra edge, because no workgroup reaches a
 partition until several cycles after the first dispatch, and a retire or credit
 in that cycle finds nothing to act on.
+
+A synchronized reset falls at any time, not at a clock edge. It may therefore
+reach, through logic, only the resets of registers that it clears, or the D
+input of a register that holds it for one cycle. The register port's core
+access writes the descriptor memory and the read data register, which a core
+reset keeps, and sets the acknowledge, which only the register-port reset
+clears. The access therefore takes the core reset from ``core_run_q``, one
+register after the synchronizer, so that all three see the same value of the
+access at each edge. The reset-domain check of section 15 traces every
+synchronized reset through the elaborated top level and fails on any other
+endpoint.
 
 Archway-WLA Interface Datasheet, section 2 gives what a reset of one domain
 alone does at the ports. The following table adds the consequences inside each
@@ -816,11 +836,11 @@ through the partition's timing model (section 12.2).
 ==================
 
 An ECO adds at most 150 cells a level and moves under 1% of the placed cells
-of its start database. The routed databases of revision A hold 19,582 placed
-cells in the partition (run ``simd-route-2``) and 32,344 in the top (run
-``top-route-3``), so the bound is about 196 and 323 cells. The final bound is
-taken from the base revision's routed database. New flops join existing clock
-leaves and scan chains. Two registers give the ECOs a few named nets to
+of its start database, the base revision's routed database of the same
+level. The routed databases of run ``clean-9`` hold 18,197 placed cells in
+the partition and 29,963 in the top, so an ECO may move at most 181 and 299
+cells, the goals on ``cells_moved`` of the two ECO sign-off configurations.
+New flops join existing clock leaves and scan chains. Two registers give the ECOs a few named nets to
 change, as the following table lists.
 
 ================= ============== ===== =========================================
@@ -1429,7 +1449,10 @@ the runs and what each covers besides the checks that every run makes.
 Run            Cases
 ============== ================================================================
 workload       Latency, throughput and single-wave figures, activity for power
-alloc          Register map, the allocation scenario of the reference model
+alloc          Register map, the allocation scenario of the reference model.
+               A release at segments 24 to 27 swept over 29 cycles around the
+               last search of a workgroup, with the next workgroup selected
+               on the figures (section 6.4)
 limits         Exhaustion of tags, slots, registers, LDS and queue. A 20-wave
                workgroup on the only free SIMD with 24 single-wave workgroups
                behind it (R16). ``STATUS`` behind a blocked head, and a
@@ -1448,6 +1471,15 @@ Every run checks each launch, row and retire against the bench's records,
 checks the SIMD rules of Archway-WLA Interface Datasheet, sections 2 and 7,
 and ends with an audit in which every SIMD takes a workgroup that needs all of
 its slots and registers.
+
+A reset that falls inside the capture window of an edge cannot be simulated
+at the register level, so the rule of section 9 is checked on the structure.
+The reset-domain check (``make reset-check``) elaborates the top level of each
+revision with Yosys, traces every synchronized reset forward through logic
+and fails on an endpoint that the reset does not clear. A copy of the sources
+whose core access takes the synchronized core reset directly must fail, at the
+descriptor memory's enable, write and address, at ``cross_read_data_q`` and at
+``core_ack_q``.
 
 The ECO revision has runs of its own, whose vectors come from the reference
 model built for the ECO revision. Every run on the ECO revision writes

@@ -17,7 +17,7 @@ index c3edf75..abcb1c8 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/rtl/top/wla_csr.sv b/rtl/top/wla_csr.sv
-index f3511af..6e13786 100644
+index 473908f..5a2c0f3 100644
 --- a/rtl/top/wla_csr.sv
 +++ b/rtl/top/wla_csr.sv
 @@ -18,6 +18,7 @@ module wla_csr (
@@ -146,7 +146,7 @@ index d0d871f..30acdae 100644
          .simd_avail_slots   (avail_slots),
          .simd_avail_run     (avail_run),
 diff --git a/tb/wla_tb.sv b/tb/wla_tb.sv
-index c02980e..882e2b8 100644
+index 0ded8ed..35bc3af 100644
 --- a/tb/wla_tb.sv
 +++ b/tb/wla_tb.sv
 @@ -20,6 +20,7 @@ module wla_tb;
@@ -287,7 +287,7 @@ index c02980e..882e2b8 100644
          wait_launched(20000);
          wait_cycles(200);
          enable_dispatch();
-@@ -2596,6 +2677,173 @@ module wla_tb;
+@@ -2708,6 +2789,173 @@ module wla_tb;
          check_drop_registers("after random bank-group traffic");
      endtask
  
@@ -461,7 +461,7 @@ index c02980e..882e2b8 100644
      // ==================================================================
      // Run
      // ==================================================================
-@@ -2610,6 +2858,12 @@ module wla_tb;
+@@ -2722,6 +2970,12 @@ module wla_tb;
          disp_enabled = 1'b0;
          disp_off_cycle = 0;
          junk_in_reset = 1'b0;
@@ -474,7 +474,7 @@ index c02980e..882e2b8 100644
          core_edges_since_release = 0;
          core_edges_in_reset = 0;
          for (int index = 0; index < 65536; index++) begin
-@@ -2649,6 +2903,9 @@ module wla_tb;
+@@ -2761,6 +3015,9 @@ module wla_tb;
          core_rst_n = 1'b1;
          wait_cycles(8);
  
@@ -483,8 +483,8 @@ index c02980e..882e2b8 100644
 +
          case (test_name)
              "workload":   test_workload();
-             "alloc":      test_alloc();
-@@ -2663,6 +2920,11 @@ module wla_tb;
+             "alloc":      begin
+@@ -2778,6 +3035,11 @@ module wla_tb;
              "bank_drops":    test_bank_drops();
              "bank_admit":    test_bank_admit();
              "bank_random":   test_bank_random();

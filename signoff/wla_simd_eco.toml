@@ -94,23 +94,23 @@ except = [
     "u_wg_queue/admit_hold_q_reg",
     "u_wg_queue/admit_large_reg",
     "u_vgpr_alloc/owed_large_q_reg",
-    "u_vgpr_alloc/_4927_",
-    "u_wg_queue/_1737_",
-    "u_wg_queue/_1851_",
-    "u_wg_queue/_1860_",
-    "u_wg_queue/_1865_",
+    "u_vgpr_alloc/_05329_",
+    "u_wg_queue/_1682_",
+    "u_wg_queue/_1794_",
+    "u_wg_queue/_1803_",
+    "u_wg_queue/_1809_",
 ]
 reason = "the bank-group ECO adds three flops on existing clock leaves and removes the five gates that drove only the replaced D inputs (Archway-WLA Specification, section 14.3.5)"
 
 # ----------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------
-# At most 150 cells added, and fewer than 1% of the base revision's
-# 20,762 placed cells moved (Archway-WLA Specification, section 13)
+# At most 150 cells added, and fewer than 1% of the placed cells of the
+# start database moved (Archway-WLA Specification, section 13)
 [[goal]]
 figure = "cells_added"
 max    = 150
 
 [[goal]]
 figure = "cells_moved"
-max    = 207
+max    = 181

@@ -159,26 +159,26 @@ except = [
     "u_csr/g_fence_sync[3].u_fence_sync/meta_q_reg", "u_csr/g_fence_sync[3].u_fence_sync/sync_out_reg",
     "u_csr/g_desc_word[3].word_q[20]_reg", "u_csr/desc_data[116]_reg",
     "u_dispatch/work_cause_q[5]_reg", "u_dispatch/drop_cause[5]_reg",
-    "u_csr/_1427_", "u_csr/_1429_", "u_csr/_1585_", "u_csr/_1586_", "u_csr/_1587_", "u_csr/_1588_",
-    "u_csr/_1762_", "u_csr/_1765_", "u_csr/_1766_", "u_csr/_1767_", "u_csr/_1769_", "u_csr/_1770_",
-    "u_csr/_1771_", "u_csr/_1772_", "u_csr/_1773_", "u_csr/_1774_", "u_csr/_1775_", "u_csr/_1776_",
-    "u_csr/_1779_", "u_csr/_1780_", "u_csr/_1781_", "u_csr/_1783_", "u_csr/_1784_", "u_csr/_1785_",
-    "u_csr/_1786_", "u_csr/_1787_", "u_csr/_1788_", "u_csr/_1789_", "u_csr/_1790_", "u_csr/_1793_",
-    "u_csr/_1794_", "u_csr/_1795_", "u_csr/_1797_", "u_csr/_1798_", "u_csr/_1799_", "u_csr/_1800_",
-    "u_csr/_1801_", "u_csr/_1802_", "u_csr/_1803_", "u_csr/_1804_", "u_csr/_1815_", "u_csr/_1816_",
-    "u_csr/_1817_", "u_csr/_1818_", "u_csr/_1819_",
+    "u_csr/_1429_", "u_csr/_1431_", "u_csr/_1585_", "u_csr/_1586_", "u_csr/_1587_", "u_csr/_1588_",
+    "u_csr/_1763_", "u_csr/_1766_", "u_csr/_1767_", "u_csr/_1768_", "u_csr/_1770_", "u_csr/_1771_",
+    "u_csr/_1772_", "u_csr/_1773_", "u_csr/_1774_", "u_csr/_1775_", "u_csr/_1776_", "u_csr/_1777_",
+    "u_csr/_1780_", "u_csr/_1781_", "u_csr/_1782_", "u_csr/_1784_", "u_csr/_1785_", "u_csr/_1786_",
+    "u_csr/_1787_", "u_csr/_1788_", "u_csr/_1789_", "u_csr/_1790_", "u_csr/_1791_", "u_csr/_1794_",
+    "u_csr/_1795_", "u_csr/_1796_", "u_csr/_1798_", "u_csr/_1799_", "u_csr/_1800_", "u_csr/_1801_",
+    "u_csr/_1802_", "u_csr/_1803_", "u_csr/_1804_", "u_csr/_1815_", "u_csr/_1816_", "u_csr/_1817_",
+    "u_csr/_1818_", "u_csr/_1820_",
 ]
 reason = "both late changes add flops on existing clock leaves, move descriptor bit 116 to the word 2 clock gate, and remove the read multiplexer gates of read data bits 3:0 and 20 that the rebuilt read data replaces (Archway-WLA Specification, section 14.3.5)"
 
 # ----------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------
-# At most 150 cells added, and fewer than 1% of the base revision's
-# 34,343 placed cells moved (Archway-WLA Specification, section 13)
+# At most 150 cells added, and fewer than 1% of the placed cells of the
+# start database moved (Archway-WLA Specification, section 13)
 [[goal]]
 figure = "cells_added"
 max    = 150
 
 [[goal]]
 figure = "cells_moved"
-max    = 343
+max    = 299

@@ -2075,6 +2075,118 @@ module wla_tb;
         drain(4000, 1'b1);
     endtask
 
+    // ==================================================================
+    // Release against a search in flight
+    // ==================================================================
+
+    // One SIMD holds 32 waves of 2 segments and the other three are full.
+    // Retires leave holes of four at 0, 6, 12 and 18, the run 28 to 63 and
+    // the waves at 24 and 26. P (5 waves of 4) fills the holes, and its
+    // last wave takes 28 unless its search sees the release of 24 to 27.
+    // Y (7 waves of 5) follows P and fits only if that wave took 24. The
+    // retires at 24 and 26 sweep the cycles around the last search of P.
+    localparam int RACE_FILL      = 40;
+    localparam int RACE_FIRST     = 41;
+    localparam int RACE_SECOND    = 42;
+    localparam int RACE_SETTLE    = 120;
+
+    task automatic retire_slots(input int simd, input int slots [$]);
+        foreach (slots[index]) begin
+            @(negedge core_clk);
+            force_retire[simd] = 1'b1;
+            force_slot[simd]   = 5'(slots[index]);
+        end
+        @(negedge core_clk);
+        force_retire[simd] = 1'b0;
+    endtask
+
+    task automatic test_release_race();
+        int fills [SIMDS];
+        int first;
+        int second;
+        int simd;
+        int holes [$];
+        int last_base;
+        int last_seen;
+        int placed_low;
+        int placed_high;
+        logic second_early;
+
+        write_desc(RACE_FILL, make_desc(32, 2, 0, 5, 5, 48'h0000_0ace_0000, 12'h0ac));
+        write_desc(RACE_FIRST, make_desc(5, 4, 0, 5, 0, 48'h0000_0ace_1000, 12'h0a1));
+        write_desc(RACE_SECOND, make_desc(7, 5, 0, 5, 0, 48'h0000_0ace_2000, 12'h0a2));
+        enable_dispatch();
+        holes = {0, 1, 3, 4, 6, 7, 9, 10};
+        for (int slot = 14; slot < 32; slot++) begin
+            holes.push_back(slot);
+        end
+        placed_low  = 0;
+        placed_high = 0;
+
+        for (int delay = 8; delay <= 36; delay++) begin
+            core_reset(4);
+            wait_cycles(8);
+            set_retire(1'b0, 0, 0);
+            for (int index = 0; index < SIMDS; index++) begin
+                send_nowait(RACE_FILL, $urandom, -1, -1, fills[index]);
+            end
+            drain(4000, 1'b0);
+            simd = grp_simd[fills[0]];
+            retire_slots(simd, holes);
+            wait_cycles(40);
+
+            send_nowait(RACE_FIRST, $urandom, -1, -1, first);
+            send_nowait(RACE_SECOND, $urandom, -1, -1, second);
+            while (grp_state[first] == GROUP_OFFERED) begin
+                @(negedge core_clk);
+            end
+            last_base = -1;
+            last_seen = 0;
+            second_early = 1'b0;
+            fork
+                begin
+                    wait_cycles(delay);
+                    retire_slots(simd, {12, 13});
+                end
+                begin
+                    repeat (RACE_SETTLE) begin
+                        @(negedge core_clk);
+                        if (lnc_valid[simd] === 1'b1 && disp_map[lnc_data[simd][147:132]] == first &&
+                            int'(lnc_data[simd][9:5]) == 4) begin
+                            last_base = int'(lnc_data[simd][21:16]);
+                        end
+                        if (grp_launched[second] > 0) begin
+                            second_early = 1'b1;
+                        end
+                    end
+                end
+            join
+
+            // With P's last wave at 28 the largest run is 32, so Y must wait
+            if (last_base == 24) begin
+                placed_low++;
+            end else if (last_base == 28) begin
+                placed_high++;
+                if (second_early) begin
+                    fail($sformatf("retire delay %0d: P's last wave at 28 leaves a run of 32, and Y (35 segments) launched",
+                                   delay));
+                end
+            end else begin
+                fail($sformatf("retire delay %0d: P's last wave at base %0d, expected 24 or 28", delay, last_base));
+            end
+
+            set_retire(1'b1, 0, 0);
+            drain(4000, 1'b1);
+        end
+
+        // Both outcomes of the search must occur, or the sweep missed it
+        $display("release race: last wave of P at 24 in %0d runs, at 28 in %0d", placed_low, placed_high);
+        if (placed_low == 0 || placed_high == 0) begin
+            fail("the retire sweep did not cross the last search of P");
+        end
+        set_retire(1'b1, 10, 20);
+    endtask
+
     // Seeded random traffic, drops and credit behaviour
     task automatic test_random();
         load_random_pool(14, 12);
@@ -2157,7 +2269,10 @@ module wla_tb;
 
         case (test_name)
             "workload":   test_workload();
-            "alloc":      test_alloc();
+            "alloc":      begin
+                test_alloc();
+                test_release_race();
+            end
             "limits":     test_limits();
             "credits":    test_credits();
             "drops":      test_drops();

@@ -211,9 +211,13 @@ module wla_vgpr_alloc (
     // ------------------------------------------------------------------
     // The bitmap, free slots and owed segments of one edge travel down the
     // stages together, and wg_admit travels with the first snapshot that
-    // counts its workgroup. Later allocations fill a hole below the largest
-    // run or take owed segments from it, and releases only add, so the net
-    // figures never promise more than the partition holds.
+    // counts its workgroup. A search places its wave by the bitmap from
+    // before the edge that starts it, so the snapshot of the search cycle
+    // leaves out the release merged at that edge: it shows the bitmap that
+    // the search reads, with the wave still owed. Later allocations fill a
+    // hole below the largest run of the bitmap they read or take owed
+    // segments from it, and releases only add, so the net figures never
+    // promise more than the partition holds.
     logic [14:0] chunk_runs_now [4];
     logic [4:0]  chunk_prefix_q  [1:3];
     logic [4:0]  chunk_suffix_q  [0:2];
@@ -233,8 +237,15 @@ module wla_vgpr_alloc (
     logic [5:0]  avail_slots_q;
     logic [6:0]  avail_run_q;
     logic [63:0] segment_free;
+    logic [63:0] search_release_q;
 
-    assign segment_free = ~segment_used_q;
+    // The release merged at the edge that starts a search, kept for the
+    // search cycle alone
+    always_ff @(posedge clk) begin
+        search_release_q <= search_start ? release_mask : 64'd0;
+    end
+
+    assign segment_free = ~(segment_used_q | search_release_q);
 
     for (genvar c = 0; c < 4; c++) begin : g_chunk
         assign chunk_runs_now[c] = chunk_runs(segment_free[16*c +: 16]);

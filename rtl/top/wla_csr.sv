@@ -242,7 +242,18 @@ module wla_csr (
     // completes with the read data from before it, which has no reset, and
     // an access not yet made waits and is made once the core leaves reset.
     // Read data is never rewritten while the port may be taking it.
-    assign core_access = core_request & ~core_ack_q & core_rst_n;
+    //
+    // The synchronized core reset falls asynchronously, so the access takes
+    // it through one more register, core_run_q, which changes only at
+    // core_clk edges. The descriptor write, the read data register and the
+    // acknowledge then see one value of the access in each cycle.
+    logic core_run_q;
+
+    always_ff @(posedge core_clk) begin
+        core_run_q <= core_rst_n;
+    end
+
+    assign core_access = core_request & ~core_ack_q & core_run_q;
     assign core_write  = core_access & cross_write_q;
 
     always_ff @(posedge core_clk) begin

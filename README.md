@@ -167,7 +167,8 @@ files in place and copies none of them.
     make ci
 
 This is what CI runs (`.ci/run`): the model self-tests, the four-state check,
-the listed bench misses (`make bench-misses`, below), the bench, coverage and
+the reset-domain check of both revisions (`make reset-check`, with its copy
+that must fail), the listed bench misses (`make bench-misses`, below), the bench, coverage and
 mutants at both levels through `signoff`, synthesis of
 both levels, the partition's flow through placement with the floorplan and
 scan check (and its bad inputs, each of which must fail), and the early
@@ -184,8 +185,8 @@ which failed on revision A, now passes and is one of the sign-off runs.
 
 This rebuilds both levels from a clean checkout to GDS (partition, its
 views, then the top), runs `signoff` on each level, and then the project's
-own scripts: the four-state check, the scan shift through every chain of the
-routed netlists, flat timing of the top with its four partitions at SS and
+own scripts: the four-state check, the reset-domain check, the scan shift
+through every chain of the routed netlists, flat timing of the top with its four partitions at SS and
 FF (`scripts/flat_timing.tcl`), the targets that `signoff` does not measure
 (`scripts/check_targets.py`) and the ECO names of review item R6
 (`scripts/check_names.tcl`). Each script is also run on a damaged input that
