@@ -450,18 +450,21 @@ $(SIMD_ECO)/views/wla_simd_fast.lib $(SIMD_ECO)/views/wla_simd_fast_latency.txt 
 # ECO top's script runs beside the top's sign-off. The top's sign-off reads
 # the partition's verdict, so it waits for it. A failed stage does not stop
 # the checks of the other level, and the target fails when anything did.
+# SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv after a change
+# that moves the figures.
 SIGNOFF_CORES ?= 7
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-simd signoff-top signoff-simd-eco signoff-top-eco
 signoff-simd: simd-final simd-views
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/wla_simd.toml; echo $$? > build/signoff-simd.rc
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/wla_simd.toml; echo $$? > build/signoff-simd.rc
 signoff-top: top-final signoff-simd
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/wla_top.toml
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/wla_top.toml
 
 # The ECO revision, from the base revision's routed databases
 signoff-simd-eco: simd-eco simd-eco-views
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/wla_simd_eco.toml; echo $$? > build/signoff-simd-eco.rc
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/wla_simd_eco.toml; echo $$? > build/signoff-simd-eco.rc
 signoff-top-eco: top-eco signoff-simd-eco
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/wla_top_eco.toml
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/wla_top_eco.toml
 
 signoff:
 	rm -f build/signoff-simd.rc build/signoff-simd-eco.rc; status=0; \
