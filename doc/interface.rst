@@ -57,9 +57,12 @@ Event                    Effect
                          core has seen the static configuration bits again
                          (section 5.3).
 ``csr_rst_n`` alone      Every CSR-domain register with a reset returns to its
-                         reset value, so ``CTRL.DISP_EN`` becomes 0 and the
-                         core follows within three ``core_clk`` cycles. A
-                         register access that was in progress is abandoned.
+                         reset value, and ``CTRL.DISP_EN`` becomes 0. As
+                         after a write of ``CTRL`` (section 5.3),
+                         ``disp_ready`` follows from the fourth ``core_clk``
+                         edge after the ``csr_clk`` edge at which the
+                         register port enters reset. A register access that
+                         was in progress is abandoned.
                          Queued and in-flight work is not affected, except
                          that in the ECO revision queued workgroups wait for
                          the launch-disable mask (section 5.6).
@@ -67,8 +70,8 @@ Event                    Effect
 
 No port accepts a transfer while the logic behind it is in reset. The
 following table gives, for each port, the edges at which its logic is in
-reset, counted from the edge at which the reset falls (edge 0) and from the
-edge at which it is released (edge 0 of the release).
+reset. Edge 1 of a fall or a release is the first rising edge of the clock
+after the reset input changes.
 
 ================================ =================== =========================
 Ports                            In reset from       Out of reset from
@@ -116,6 +119,7 @@ A dispatch is accepted on a rising edge of ``core_clk`` at which both
 ``disp_valid`` and ``disp_ready`` are high. ``disp_ready`` is a register output
 and does not depend on ``disp_valid``. The source must hold ``disp_data``
 stable while ``disp_valid`` is high and the dispatch has not been accepted.
+The source may lower ``disp_valid`` before the dispatch is accepted.
 
 ``disp_ready`` is high when the core is out of reset and has seen the static
 configuration bits again, ``CTRL.DISP_EN`` is 1, and the workgroup queue has
@@ -173,12 +177,12 @@ Bits       Field      Description
 103:100    dim_y_log  log2 of the workgroup's Y size (ly)
 ========== ========== =========================================================
 
-The descriptor is read when the workgroup reaches the head of the queue
-(section 5.5). Bits
-115:104 hold values that the block derives from ``waves`` and ``segments``
-when ``DESC_DATA2`` is written, and the values that software writes there are
-not used. In the ECO revision the derived values take bits 116:104. A read of
-``DESC_DATA3`` returns the bits as written in either revision.
+The descriptor is read while the workgroup is next in line for the head of the
+queue (section 5.5). Bits 115:104 hold values that the block derives from
+``waves`` and ``segments`` when ``DESC_DATA2`` is written, and the values that
+software writes there are not used. In the ECO revision the derived values take
+bits 116:104. A read of ``DESC_DATA3`` returns the bits as written in either
+revision.
 
 4.2 Dropped dispatches
 ----------------------
@@ -239,27 +243,26 @@ the core has made the access (section 5.3).
 ----------------
 
 The register map is the following. An address not listed reads 0 and ignores
-writes. No read has a side effect.
+writes, and bits not listed read 0. No read has a side effect.
 
 ======= ============= ======= ====== ======== =================================
 Address Name          Access  Domain Reset    Description
 ======= ============= ======= ====== ======== =================================
 0x00    ID            RO      csr    -        Constant 0x574C_4101
 0x01    CTRL          RW      csr    0        Bit 0 DISP_EN, enables dispatch
-                                              acceptance. Other bits read 0.
+                                              acceptance
 0x02    DESC_INDEX    RW      csr    0        Bits 5:0, descriptor to write
 0x03    DESC_COMMIT   WO      core   -        A write stores DESC_DATA0 to 7
                                               at DESC_INDEX. Reads 0.
 0x04    LAUNCH_MASK   RW      csr    0xF      ECO revision only. Bits 3:0
                                               FENCE, bit K fences SIMD K
-                                              (section 5.6). Other bits read
-                                              0.
+                                              (section 5.6)
 0x08+k  DESC_DATAk    RW      csr    none     Descriptor bits 32k+31:32k,
                                               k = 0 to 7
-0x10    STATUS        RO      core   -        Bits 7:0 queued workgroups
-                                              that have not read their
-                                              descriptor (0 to 128), bits
-                                              14:8 tags in use (0 to 64)
+0x10    STATUS        RO      core   -        Bits 7:0 accepted workgroups
+                                              not yet at the head of the
+                                              queue (0 to 128), bits 14:8
+                                              tags in use (0 to 64)
 0x11    DROP_COUNT    RO/W    core   0        Bits 15:0 dropped workgroups,
                                               saturating. Any write clears it.
 0x12    DROP_CAUSE    RO/W1C  core   0        Bits 4:0 sticky causes of
@@ -281,24 +284,28 @@ address, write data and the staged descriptor are held stable by the CSR side
 throughout, and the read data is held stable by the core side until the CSR
 side has taken it. None of these data registers has a reset.
 
-``CTRL.DISP_EN`` crosses as a static bit through its own synchronizer. After
-``core_rst_n`` is released, ``disp_ready`` stays low for at least the three
-cycles that the core needs to see the current ``CTRL`` again.
+``CTRL.DISP_EN`` crosses as a static bit through its own synchronizer. A write
+of ``CTRL`` acts on ``disp_ready`` from the fourth ``core_clk`` edge after
+``csr_ack`` rises for it. After ``core_rst_n`` is released, ``disp_ready``
+stays low for at least the three cycles that the core needs to see the current
+``CTRL`` again.
 
 5.4 Accesses that meet a reset
 ------------------------------
 
-The following outcomes apply when an access meets a reset of one domain.
+The core makes each access once. An access that it has not made by edge 1
+of the fall of ``core_rst_n`` waits and is made from edge 4 of the release
+(section 2). The following outcomes apply when an access meets a reset of one
+domain.
 
 =============================== ==============================================
 Case                            Outcome
 =============================== ==============================================
 Core reset during a core read   The access completes with the data from before
-                                the reset, or is made again once the core has
-                                left reset and completes with the new value.
-Core reset during DESC_COMMIT   The descriptor is written in full, once or
-                                twice, with the staged data. It is never
-                                partly written.
+                                the reset, or with the new value when it is
+                                made after the reset.
+Core reset during DESC_COMMIT   The descriptor is written once, in full, with
+                                the staged data.
 Core reset during a count       The write clears the register, either before
 clear                           or after the reset (which clears it too).
 CSR reset during any access     The access is abandoned and ``csr_ack`` stays
@@ -313,17 +320,17 @@ CSR reset during any access     The access is abandoned and ``csr_ack`` stays
 ------------------------------------------
 
 The descriptor memory has one port. A descriptor write from ``DESC_COMMIT``
-takes the port first, and a descriptor read for the head workgroup in the same
-cycle waits one cycle.
+takes the port first, and a descriptor read in the same cycle waits one cycle.
 
-A workgroup reads its descriptor once, as it reaches the head of the queue, and
-keeps the values that it read until its last wave has launched. A workgroup
-still in the queue therefore uses the version that the memory holds when it
-reaches the head, also when that version was written after the workgroup was
-accepted. ``STATUS`` bits 7:0 count exactly the accepted workgroups that have
-not read their descriptor yet. A workgroup is counted from the edge that
-accepts it until the edge at which it reaches the head, so a ``STATUS`` read
-that starts after an accept counts that workgroup.
+A workgroup reads its descriptor in every cycle while it is next in line for
+the head of the queue, and keeps the values of its last read from the edge at
+which it reaches the head until its last wave has launched. When a
+``DESC_COMMIT`` meets that edge the workgroup takes either version, the same
+for all its waves. A workgroup still in the queue therefore uses the version
+that the memory holds when it reaches the head, also when that version was
+written after the workgroup was accepted. ``STATUS`` bits 7:0 count a
+workgroup from the edge that accepts it until the edge at which it reaches the
+head, so a ``STATUS`` read that starts after an accept counts that workgroup.
 
 To reuse a descriptor, software waits until the last dispatch that uses it has
 been accepted, reads ``STATUS`` until bits 7:0 read 0 and then writes the new
@@ -369,8 +376,11 @@ and size 0. A workgroup whose LDS does not fit waits at the head of the queue.
 The loop that searches and updates the bitmap takes three cycles, so at most
 one workgroup with LDS is allocated every three cycles. A granule range freed
 by a workgroup's last retire, with no other free waiting, is cleared in the
-bitmap before any search that starts 24 cycles or more after the last wave's retire is seen at the
-partition's ``ret_`` port. A search already in progress may not see it.
+bitmap before any search that starts 8 cycles or more after the cycle in which
+the partition takes that retire (section 7.5). Waiting frees are read one a
+cycle, the lowest tag first, in cycles without a commit, so each free read
+before it and each commit in between adds a cycle. A search already in
+progress may not see it.
 
 6.2 Tags
 --------
@@ -403,10 +413,13 @@ wave slots. A partition admits a workgroup when its free slots, less the waves
 already admitted and not yet allocated, are at least W, and its largest free
 run, less the segments owed to those waves, is at least W x S. Both figures are
 published to the top as ``avail_slots`` and ``avail_run``. Because the top
-checks the same figures, every assignment is admitted on arrival. A partition
-holds at most two admitted workgroups that still have waves to allocate, and
-while it holds two it publishes 0 for both figures. Both figures also read 0
-for the first four cycles after the partition leaves reset.
+checks the same figures, every assignment is admitted on arrival. A wave
+counts as placed, and no longer as owed, from the figures registered four
+edges after the edge that registers its ``lnc_valid``. A partition holds at
+most two admitted workgroups that still have waves to allocate, and while it
+holds two it publishes 0 for both figures. After a core reset both figures are
+first registered non-zero at edge 8 of the release of ``core_rst_n`` (section
+2), the fifth edge after the partition's own ``core_rst_n`` rises.
 
 Each wave of an admitted workgroup then takes, in wave order, the lowest free
 slot and the lowest base s at which segments s to s + S - 1 are free. The
@@ -420,17 +433,17 @@ at most 16, so it never crosses a boundary of the 16-segment groups that
 start at segments 0, 16, 32 and 48 (bank-group rule). Waves with S below 8
 are placed as before.
 
-A partition of the ECO revision admits a workgroup of large waves only when
-it has no admitted wave left to allocate and at least D of its groups have
-all 16 segments free, with D = ceil(W / 2) for S = 8 and D = W for S from 9
-to 16. Until then it holds the assignment and raises no ``wg_admit``, and the
-top sends it no other workgroup. The check reads the partition's state one
-cycle late, so a segment released by a retire counts in it from 9 cycles
-after the retire is seen at ``ret_``. While a large wave is admitted and not
-yet allocated, the partition publishes ``avail_run`` = 0, so that no
+A partition of the ECO revision admits a workgroup of large waves only when it
+has no admitted wave left to allocate and at least D of its groups have all 16
+segments free, with D = ceil(W / 2) for S = 8 and D = W for S from 9 to 16.
+Until then it holds the assignment and raises no ``wg_admit``, and the top
+sends it no other workgroup. The check reads the partition's state one cycle
+late, so a segment released by a retire counts in it from 4 cycles after the
+cycle in which the partition takes the retire. While a large wave is admitted
+and not yet allocated, the partition publishes ``avail_run`` = 0, so that no
 workgroup is selected for it. ``avail_slots`` is as in the base revision, and
-both figures read 0 while the partition holds two workgroups, admitted or
-held, and for the first four cycles after it leaves reset.
+both figures read 0 while the partition holds two workgroups, admitted or held,
+and after a core reset as in the base revision.
 
 Workgroups with S below 8 are still admitted on arrival, and every admitted
 wave is allocated without waiting for a retire. A held workgroup is always
@@ -444,10 +457,14 @@ of 10 fits in 4 to 23 under the rule.
 
 A retire and an allocation can meet on the same segments or slot only after
 the retire, because a segment or slot is allocated only while it is free. A
-segment or slot released by a retire is free for every search that starts 8
-cycles or more after the retire is seen at ``ret_``, and it counts in the
-published figures 16 cycles or more after the retire. A search in progress may
-not see it.
+segment or slot released by a retire is free for every wave whose
+``lnc_valid`` is registered 5 cycles or more after the cycle in which the
+partition takes the retire (section 7.5), and for no wave registered earlier.
+It counts in ``avail_slots`` from the figures registered 7 cycles after that
+cycle. It counts in ``avail_run`` from the figures registered 7 cycles after
+that cycle as well, or 8 when a wave's ``lnc_valid`` is registered 4 cycles
+after it, because the figures of that wave's search cycle show the bitmap that
+its search reads.
 
 7. SIMD-Side Ports
 ==================
@@ -556,6 +573,11 @@ wave's slot and segments and sends ``done_`` for the wave to the top. A retire
 for a slot that holds no resident wave has no effect. The SIMD may retire
 waves in any order and one per cycle.
 
+The partition takes one waiting retire in each cycle in which ``lnc_valid`` is
+low, the lowest waiting slot first, and raises ``done_valid`` for it two cycles
+later. A retire waits from the cycle after its ``ret_valid``, and in that first
+cycle it is taken only when no earlier retire waits.
+
 7.6 Throughput and latency
 --------------------------
 
@@ -607,10 +629,11 @@ Bits       Field      Description
 
 ``wg_admit`` leaves the partition from the same register stage as the
 ``avail_slots`` and ``avail_run`` values that already count the admitted
-workgroup. The top sends no new assignment to a partition between a
-``wg_valid`` and the matching ``wg_admit``. In the ECO revision the
-``wg_admit`` of a workgroup with S of 8 or more can come any number of cycles
-after its ``wg_valid`` (section 6.4).
+workgroup. A workgroup admitted on arrival has its ``wg_admit`` registered at
+the sixth edge after the edge that takes its ``wg_valid``. The top sends no new
+assignment to a partition between a ``wg_valid`` and the matching ``wg_admit``.
+In the ECO revision the ``wg_admit`` of a workgroup with S of 8 or more can
+come any number of cycles after its ``wg_valid`` (section 6.4).
 
 9. Scan Ports
 =============

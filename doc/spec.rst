@@ -194,8 +194,8 @@ Three parts of the top level bound the supply of workgroups of W waves.
 
 A partition also takes at most one workgroup every 10 cycles, because the top
 keeps one assignment outstanding until ``wg_admit`` (section 6.3).
-``wg_admit`` leaves the partition five edges after the admission, and the
-next assignment is admitted five edges after that. This meets the demand when
+``wg_admit`` leaves the partition four edges after the admission, and the
+next assignment is admitted six edges after that. This meets the demand when
 W is at least 2 at G = 16.
 
 The following table gives the resulting rate of each partition at G = 16.
@@ -219,10 +219,10 @@ most half of the core's 128 wave slots.
 In the ECO revision a partition takes no workgroup while it owes a wave of 8
 or more segments (section 14.3.2), and this lowers the rate of such
 workgroups with one or two waves. A workgroup of W large waves is admitted
-at edge a and its last wave is placed at edge a + 2W. Four edges later
+at edge a and its last wave is placed at edge a + 2W - 1. Four edges later
 ``avail_run`` leaves the partition non-zero again. The top registers it,
 forms ``eligible_q`` and loads the assignment register in three more edges,
-and the partition admits the next workgroup two edges after that. Large
+and the partition admits the next workgroup three edges after that. Large
 workgroups sent back to back to one partition are therefore admitted every
 2W + 9 cycles, against the 10 cycles of the handshake (finding R23). A
 workgroup with LDS commits only in the update cycle of its LDS search, which
@@ -255,8 +255,11 @@ W x S and runs them at the same rates. The sustained workload measures both
 rows of the table on one partition, with the other three kept full, for
 W = 1 with S = 12 and W = 2 with S = 8. It also records workgroups of S = 12
 and W = 1 to 3 on all four partitions. With waves retired right after their
-last row, W = 2 and W = 3 then give one wave every 10 and 15 cycles in both
-revisions.
+last row, the workload run of the ECO revision measures one wave every 9.97
+cycles for W = 2 and every 14.99 cycles for W = 3, and 10.45 and 16.19 cycles
+with LDS, each the largest mean launch interval of the four partitions over
+1,200 cycles, to two decimals. The same testbench on the base revision's RTL
+gives 9.97 and 14.99 cycles, and 10.42 and 16.19 cycles with LDS.
 
 5. Memories
 ===========
@@ -1175,8 +1178,8 @@ alone, so W x S is kept.
 
 The bank-group ECO adds no port. The following table gives the published
 figures of the ECO revision. As in the base revision, both read 0 while the
-admission queue is full and for the first four cycles after the partition
-leaves reset.
+admission queue is full and after a core reset until edge 8 of the release of
+``core_rst_n`` (Archway-WLA Interface Datasheet, section 6.4).
 
 ================ ==============================================================
 Figure           ECO revision
