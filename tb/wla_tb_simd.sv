@@ -46,7 +46,7 @@ module wla_tb_simd #(
     localparam int CREDITS = 8;
     localparam int LONG_AGO = -1000000;
 
-    // Margin on the 8-cycle release rule of the register allocator
+    // Margin on the release rule of the register allocator
     localparam int RELEASE_MARGIN = 10;
 
     typedef enum int {
