@@ -146,7 +146,7 @@ index d0d871f..30acdae 100644
          .simd_avail_slots   (avail_slots),
          .simd_avail_run     (avail_run),
 diff --git a/tb/wla_tb.sv b/tb/wla_tb.sv
-index 0ded8ed..35bc3af 100644
+index 61816cb..66dbc3e 100644
 --- a/tb/wla_tb.sv
 +++ b/tb/wla_tb.sv
 @@ -20,6 +20,7 @@ module wla_tb;
