@@ -160,6 +160,13 @@ them at FF (release 1.0: 5.2 ps before to 6.9 ps after at SS, 6.9 to 16.5
 ps after at FF), so a chip that times the partition alone should allow for
 that offset on the partition's ports.
 
+Run ``clean-10`` builds the mended RTL of commit 7bb8443, which is not
+signed off at the top (record Run clean-10: Mended RTL Laid Out). Its
+views are of the same kinds. Its partition latencies are 206.4, 159.3 and
+133.6 ps at SS, TT and FF (ECO revision 206.8, 159.6 and 133.9 ps), and
+flat timing puts the partitions' registers from 1.2 ps before to 7.0 ps
+after the top's at SS and 13.2 to 17.8 ps after them at FF.
+
 The partition's input and output budgets are 0.50 ns on its ``lnc_``,
 ``vrf_`` and ``ret_`` ports and 0.55 ns on its ``wg_``, ``avail_`` and
 ``done_`` ports (Archway-WLA Specification, section 12.2). The top's

@@ -301,3 +301,13 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 2,324, 3,658
      - Run clean-9: Release 1.1
+   * - clean-10
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` of 7bb8443 (the two RTL mends) from a clean clone, 3 h 43 min, status 2; ``SIGNOFF PASS`` at both partitions, whose release runs pass against the recorded rows; both tops fail only ``rtl`` on seven ``wla_extent`` registers that the check pairs wrongly (pending, ``tool:``); flat timing fails setup at SS by 19.7 ps on ``simd2_ret_slot[1]`` (pending)
+     - +0.087, +0.028
+     - 0
+     - +0.005, +0.005
+     - 0
+     - 0
+     - 2,340, 3,729
+     - Run clean-10: Mended RTL Laid Out

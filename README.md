@@ -13,130 +13,133 @@ SRAM macros.
 
 ![Top level after routing: four partitions along the south edge, the top's logic and SRAMs in the north band](runs/wla_top_final.png)
 
-**Release 1.1 is the build of commit 5337b24, both revisions.** One whole
-`make signoff` from a clean checkout of that commit (run `clean-9`, record
-Run clean-9: Release 1.1), with `build/` linked to an empty folder and an
-empty `HOME`, gives `SIGNOFF PASS` at both levels of the base revision
-(`wla_simd`, `wla_top`) and of the ECO revision (`wla_simd_eco`,
-`wla_top_eco`), the cell-area goals and `record` included, and every
-project script passes on both revisions: the four-state check, the
-chain-order check, the scan shift through every chain, flat timing of the
-top with its four partitions at SS and FF, the targets and the ECO names.
-`signoff run --release` gives `SIGNOFF PASS` at each of the four configurations on that run's databases, and
-`make handoff` built every view. The commits after 5337b24 change only
-documents and run records.
+**The current build is run `clean-10` of commit 7bb8443, both revisions,
+and it is not signed off at the top.** Commit 7bb8443 mends two defects of
+the RTL of releases 1.0 and 1.1 in both revisions: `avail_run` could count
+a release that the search in flight had not seen, so a workgroup selected
+on it could be admitted with a wave that has no legal start (Archway-WLA
+Specification, section 6.4), and the register port's core access took the
+asynchronously falling core reset, so a core reset just before an edge
+could leave an acknowledged `DESC_COMMIT` partly written (section 9). One
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout (record Run
+clean-10: Mended RTL Laid Out) laid both revisions out again and gives
+`SIGNOFF PASS` at both partitions (`wla_simd`, `wla_simd_eco`), whose
+`signoff run --release` also passes against the rows it recorded. Both
+tops (`wla_top`, `wla_top_eco`) pass every check but `rtl`, which pairs
+seven registers of `wla_extent` wrongly (pending row `wla_top*:rtl:registers`,
+a fault of the check itself, with the comparison of that record standing
+in), and flat timing of the top with its partitions fails setup at SS by
+19.7 ps on one port path (pending row `flat_timing`). Every other project
+script passes on both revisions. The commits after 7bb8443 add the
+recorded rows, the ECO top's goal on `cells_moved` for this run's
+database, the pending rows, documents, run records and a bench comment.
 
-Release 1.1 recovers the hold buffers of release 1.0 at their cause
-(records Hold Buffer Census and Run dev-1, Run clean-9: Release 1.1): scan
-chains are stitched again after the clock tree in the tree's order, hold
-is repaired to derived targets, the top's finishing stage repairs on the
-extraction of its own routing, and the partition's timing views leave the
-inputs' drivers out. The RTL is unchanged.
-
-**Release 1.0 is the build of commit f8ecfca, both revisions** (run
-`clean-5`, record Release 1.0), and stays the earlier release. It gave
-`SIGNOFF PASS` at all four configurations, with the figures of that
-record.
+**Release 1.1 is the build of commit 5337b24** (run `clean-9`, record Run
+clean-9: Release 1.1) and stays the last signed-off release, with both
+defects above in its RTL. **Release 1.0** is the build of commit f8ecfca
+(run `clean-5`, record Release 1.0).
 
 ## Targets and results
 
 The following table gives each target of the requirements against the
-figures of run `clean-9` for both revisions, unless another run is named
-(runs are recorded in `runs/`). Paths through the SRAMs rest on their
-typical-only views and are estimates, as are the SRAMs' power and the drop
-that follows from it.
+figures of run `clean-10` for both revisions (runs are recorded in
+`runs/`). Paths through the SRAMs rest on their typical-only views and are
+estimates, as are the SRAMs' power and the drop that follows from it.
 
 | Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.111 ns, slack >= 0 | +0.090 ns | +0.090 ns |
-| Hold at FF, partition | slack >= 0 | +0.004 ns | +0.004 ns |
-| Core clock, setup at SS, top | 1.111 ns, slack >= 0 | +0.059 ns | +0.065 ns |
-| Hold at FF, top | slack >= 0 | +0.005 ns | +0.003 ns (`csr_wdata[19]`; `core_clk` +0.005 ns) |
-| Flat timing, top with its partitions | slack >= 0 | setup +27.2 ps at SS, hold +5.2 ps at FF (+10.7 ps into the partitions, +8.0 ps from their outputs) | setup +26.8 ps, hold +3.3 ps (+10.4 ps, +7.3 ps) |
-| Partition and top registers on one mean clock arrival (R11) | none given | partitions from 5.9 ps before to 0.0 ps after the top at SS, 13.1 to 17.4 ps after it at FF | within 0.1 ps of the base |
-| Slew, top | 320 ps | 246.4 ps | 253.2 ps |
-| Slew, partition | 320 ps | 282 ps | 282 ps |
-| Clock-pin slew, partition and top | 60 ps | 31.8 ps and 29.0 ps at TT | 31.8 ps and 31.0 ps |
-| Clock insertion delay and skew, top | none given | 502.5 ps, 201.9 ps at SS | 502.9 ps, 201.9 ps |
-| Port registers from the mean clock arrival, partition and top | 5% of the period (55.6 ps) | 29.3 ps and 43.9 ps at SS | 29.4 ps and 43.5 ps |
-| Static IR drop, partition share | 1.5% | VDD 0.650%, VSS 0.756% | VDD 0.545%, VSS 0.594% |
-| Static IR drop, top share | 1.5% | VDD 0.904%, VSS 0.910% | VDD 0.903%, VSS 0.910% |
-| Static IR drop, both levels | 3% per rail | VDD 1.554%, VSS 1.666% | VDD 1.448%, VSS 1.504% |
+| Core clock, setup at SS, partition | 1.111 ns, slack >= 0 | +0.087 ns | +0.085 ns |
+| Hold at FF, partition | slack >= 0 | +0.005 ns | +0.004 ns |
+| Core clock, setup at SS, top | 1.111 ns, slack >= 0 | +0.028 ns | +0.028 ns |
+| Hold at FF, top | slack >= 0 | +0.005 ns | +0.005 ns |
+| Flat timing, top with its partitions | slack >= 0 | setup -19.7 ps at SS (`simd2_ret_slot[1]`, pending), hold +5.4 ps at FF (+14.0 ps into the partitions, +19.1 ps from them) | setup -20.7 ps (pending), hold passes |
+| Partition and top registers on one mean clock arrival (R11) | none given | partitions from 1.2 ps before to 7.0 ps after the top at SS, 13.2 to 17.8 ps after it at FF | within 0.4 ps of the base |
+| Slew, top | 320 ps | 287.7 ps | 318.9 ps |
+| Slew, partition | 320 ps | 281.6 ps | 281.6 ps |
+| Clock-pin slew, partition and top | 60 ps | 36.8 ps and 43.8 ps at TT | 36.9 ps and 43.8 ps |
+| Clock insertion delay and skew, top | none given | 502.3 ps, 156.3 ps at SS | 502.4 ps, 156.3 ps |
+| Port registers from the mean clock arrival, partition and top | 5% of the period (55.6 ps) | 22.5 ps and 53.3 ps at SS | 22.9 ps and 53.2 ps |
+| Static IR drop, partition share | 1.5% | VDD 0.681%, VSS 0.709% | VDD 0.611%, VSS 0.545% |
+| Static IR drop, top share | 1.5% | VDD 0.904%, VSS 0.911% | VDD 0.903%, VSS 0.910% |
+| Static IR drop, both levels | 3% per rail | VDD 1.585%, VSS 1.620% | VDD 1.515%, VSS 1.455% |
 | Channels between partitions | at most 10 um | 4.32 um | 4.32 um |
-| Bench runs on the RTL | every run passes | 12 of 12 sign-off runs pass, `+test=junk_retire` among them | every run of the patched bench passes |
+| Bench runs on the RTL | every run passes | 12 of 12 sign-off runs pass at each level | every run of the patched bench passes |
 | Launch latency, uncontended | at most 14 cycles | 9 cycles (7 without LDS) | 9 cycles |
 | Wave issue, lane cycles per wave | 96 / G cycles a wave, G from 8 to 16 | 6 cycles a wave at G = 16 | the same |
 | ID lanes G | 8 to 16 | 16 | 16 |
-| Partition cells | about 24,000 (estimate) | 14,221 synthesized, 18,197 placed (192 spare) | 14,326 synthesized, 18,290 placed |
-| Top cells | about 15,000 (estimate) | 23,106 synthesized, 29,963 placed (192 spare) | 23,259 synthesized, 30,017 placed |
-| Cell area, partition and top (goals of release 1.1) | at most 2,375 and 3,800 um2 | 2,323.7 and 3,657.9 um2 | 2,333.0 and 3,667.4 um2 |
-| Hold buffers, partition and top (`scripts/hold_census.tcl`) | none given | 2,208 and 566 (release 1.0: 4,782 and 5,061) | 2,208 and 566 |
-| Partition starting utilization | 46% | 46.1% (record `rtl-freeze`) | frozen |
+| Partition cells | about 24,000 (estimate) | 14,593 synthesized, 18,117 placed (192 spare) | 14,789 synthesized, 18,202 placed |
+| Top cells | about 15,000 (estimate) | 23,108 synthesized, 30,890 placed (192 spare) | 23,261 synthesized, 30,946 placed |
+| Cell area, partition and top (goals) | at most 2,375 and 3,800 um2 | 2,339.9 and 3,729.1 um2 | 2,348.7 and 3,738.6 um2 |
+| Hold buffers, partition and top (`scripts/hold_census.tcl`) | none given | 1,825 and 993 | not counted |
+| Partition starting utilization | 46% | 46.3% (`scripts/check_targets.py`) | frozen |
 | Partition outline | about 2:1 | 191.376 x 96.66 um (record `rtl-freeze`) | frozen |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | 0% |
 | Mutants caught (all, control) | 85%, 70% | top 97%, 90%; partition 97%, 100% | the same |
 | Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels |
 | DRC, LVS, routing markers | none | none at either level (drc on the windows that `signoff` draws) | none |
-| ECO cells added, partition and top | at most 150 each | \- | 98 and 99 |
-| ECO cells moved, partition and top | under 1% of the start database's placed cells | \- | 0 and 0 |
+| ECO cells added, partition and top | at most 150 each | \- | 90 and 100 |
+| ECO cells moved, partition and top | under 1% of the start database's placed cells (181 and 308) | \- | 0 and 0 |
 
 ### ECO revision
 
 Both late changes are ECO scripts on the base revision's routed databases
-(Archway-WLA Specification, section 14). In run `clean-9` the partition's
-bank-group ECO adds 98 cells (95 gates, 3 flops, no hold buffer; 52 spare
-gates reused), moves none and takes 666 s; the top carries both changes in
-one script, which adds 99 cells (82 gates, 15 flops, 2 hold buffers; 19
-spare gates reused), moves none and takes 1,784 s beside the top's
-sign-off. The two hold buffers sit on the scan link from descriptor bit
-116, whose register the ECO moves to another clock gate (Archway-WLA
-Specification, section 14.3.5). Each ECO sign-off proves equivalence to
-the patched RTL and passes its `[frozen]` table against the base
-revision's routed database (ports, pins, pin order, outline, clock tree
-and placement, with the listed exceptions) and its goals on `cells_added`
-and `cells_moved`. The scan shift runs through the extended chains (2,379
-and 12,209 flops).
+(Archway-WLA Specification, section 14). In run `clean-10` the partition's
+bank-group ECO adds 90 cells (87 gates, 3 flops, no hold buffer; 49 spare
+gates reused), moves none and takes 941 s; the top carries both changes in
+one script, which adds 100 cells (77 gates, 15 flops, 8 hold buffers; 23
+spare gates reused), moves none and takes 1,351 s. Each ECO sign-off
+proves equivalence to the patched RTL and passes its `[frozen]` table
+against the base revision's routed database (ports, pins, pin order,
+outline, clock tree and placement, with the listed exceptions) and its
+goals on `cells_added` and `cells_moved`. The scan shift runs through the
+extended chains.
 
-### Release 1.1 against release 1.0
+### Run clean-10 against release 1.1
 
-| Figure | Release 1.0 (`clean-5`) | Release 1.1 (`clean-9`) | Limit or goal |
+| Figure | Release 1.1 (`clean-9`) | Run `clean-10` | Limit or goal |
 |---|---|---|---|
-| Partition hold buffers, placed cells, cell area | 4,782; 20,762; 2,509.9 um2 | 2,208; 18,197; 2,323.7 um2 | 2,375 um2 |
-| Top hold buffers, placed cells, cell area | 5,061; 34,704; 4,006.5 um2 | 566; 29,963; 3,657.9 um2 | 3,800 um2 |
-| Hold buffers on scan inputs, partition and top | 2,848 and 3,638 | 53 and 26 | |
-| Partition setup SS, hold FF | +84.8, +11.6 ps | +90.2, +4.1 ps | >= 0 |
-| Top setup SS, hold FF | +23.0, +6.7 ps | +58.7, +5.2 ps | >= 0 |
-| Top worst slew | 319.9 ps | 246.4 ps | 320 ps |
-| Flat setup SS, hold FF | +5.0, +6.7 ps | +27.2, +5.2 ps | >= 0 |
-| Top skew, port skew at SS | 146.2, 15.3 ps | 201.9, 43.9 ps | port skew 55.6 ps |
-| Logic power, partition and top (clock, sequential, combinational, leakage) | 6.54 and 5.61 mW | 6.42 and 5.65 mW | |
+| Partition synthesized and placed cells, cell area | 14,221; 18,197; 2,323.7 um2 | 14,593; 18,117; 2,339.9 um2 | 2,375 um2 |
+| Top synthesized and placed cells, cell area | 23,106; 29,963; 3,657.9 um2 | 23,108; 30,890; 3,729.1 um2 | 3,800 um2 |
+| Partition setup SS, hold FF | +90.2, +4.1 ps | +87.4, +5.4 ps | >= 0 |
+| Top setup SS, hold FF | +58.7, +5.2 ps | +27.9, +5.4 ps | >= 0 |
+| Flat setup SS, hold FF | +27.2, +5.2 ps | -19.7, +5.4 ps | >= 0 |
+| Top port skew at SS | 43.9 ps | 53.3 ps | 55.6 ps |
+| Hold buffers, partition and top | 2,208 and 566 | 1,825 and 993 | |
 
-Release 1.0's figures are those of run `clean-5r`, its rebuild, which gave
-the same base figures as `clean-5`. The record Run clean-9: Release 1.1
-gives the level-by-level table, both revisions included.
+The partition's growth is the 64 flops of `search_release_q` and their
+logic. The top's RTL gained one register, but its layout moved, with less
+setup margin, more port skew and hold buffers on the port feeds to the
+partitions (record Run clean-10: Mended RTL Laid Out, sections 3 and 6).
 
-### Open at release 1.1
+### Open
 
-- Thin margins (Archway-WLA Specification, section 13.2): hold at FF is
-  +4.1 ps in the partition and +5.2 ps at the top (+3.3 ps on the ECO
-  top's `csr_wdata[19]` input), against the 5 ps that the flow repairs to
-  on routed wires; the partition's last round repairs on estimated nets,
-  which leaves it 0.9 ps short of that target. The top's port registers
-  lie 43.9 ps from the mean clock arrival against 55.6 ps.
-- The top's finishing rounds each stop once on a scan-enable pin of
-  `u_select` (DRT-1231) and finish in a fresh session from the stopped
-  database; the cause of the stop has not been found.
+- `wla_top*:rtl:registers`: the top's `rtl` check pairs RTL
+  `u_extent.live_q[1]` and `last_wave_q[1]` with the wrong netlist
+  registers. The same `wla_extent` netlist module against the same RTL
+  passes the check in release 1.1's top and fails in this one, and `equiv`
+  and `gatesim` pass (record Run clean-10: Mended RTL Laid Out, section 4).
+- `flat_timing`: setup at SS fails by 19.7 ps (ECO revision 20.7 ps) from
+  `simd2_ret_slot[1]` into `u_simd2`, through four hold buffers that the
+  top's repair added against the partition's timing view; the path keeps
+  +50.3 ps of hold at FF in the flat run. Not yet repaired.
+- Thin margins: the top's port registers lie 53.3 ps from the mean clock
+  arrival against 55.6 ps, and its setup margin is +27.9 ps. The ECO
+  partition's hold at FF is +4.2 ps, under the 5 ps that the flow repairs
+  to; the partition's last round repairs on estimated nets.
+- The top's finishing rounds stop on a pin (DRT-1231) and finish in a
+  fresh session from the stopped database; the cause of the stop has not
+  been found.
 - The ECO top's database does not resolve the names of the new fence
-  synchronizers' nets when its flow SPEF is read (STA-1650, 625 entries),
-  so the flow's own timing of the ECO top and the hold census read those
-  nets without wire parasitics; sign-off extracts afresh and is not
-  affected (record Run clean-8, section 5).
-- The ECO top's census of release 1.0 fails on five chain ends that
-  neither mode times, so release 1.0's ECO top has no hold-buffer count.
+  synchronizers' nets when its flow SPEF is read (STA-1650), so the flow's
+  own timing of the ECO top reads those nets without wire parasitics;
+  sign-off extracts afresh and is not affected (record Run clean-8,
+  section 5).
+- No simulation of the project shows the reset defect; the reset-domain
+  check stands in for a test of it (record Run clean-10: Mended RTL Laid
+  Out, section 1.2).
 - Drc is judged on the windows that `signoff` draws, not the whole layout.
 - Detailed routing of the ECO scripts is not repeatable to the marker
-  between machines or thread counts (record Release 1.0, section 4); it
-  repeated between runs `eco-3` and `clean-9`.
+  between machines or thread counts (record Release 1.0, section 4).
 - Four mutant survivors are argued, not proved (records Mutant Survivors
   Answered and Survivors Rechecked).
 - `lock` is not applicable in a build's clean clone, which has no locked
@@ -197,10 +200,12 @@ signs off the ECO revision at both levels (`signoff/wla_simd_eco.toml`,
 checks-eco`), and writes the hand-off views. Only `SIGNOFF PASS` at every
 level with every script passing is sign-off.
 
-Run `clean-9` (record Run clean-9: Release 1.1) ran it from a clean
-checkout of 5337b24 in 4 h 30 min, with the release runs of the four
-configurations beside it. Run `clean-5` (record Release 1.0) ran it for
-f8ecfca in 4 h 7 min.
+After a change that moves the recorded figures, `make signoff
+SIGNOFF_FLAGS=--record` signs off with `--record` and rewrites the rows of
+`runs/signoff.csv`, which are then committed. Run `clean-10` ran it from a
+clean checkout of 7bb8443 in 3 h 43 min. Run `clean-9` (record Run
+clean-9: Release 1.1) ran `make signoff` for 5337b24 in 4 h 30 min, and run
+`clean-5` (record Release 1.0) for f8ecfca in 4 h 7 min.
 
     signoff run --release -j 7 --out build/release/LEVEL signoff/LEVEL.toml
 
@@ -208,7 +213,7 @@ This is the release run of one configuration (`wla_simd`, `wla_top`,
 `wla_simd_eco`, `wla_top_eco`) on the databases that `make signoff` built.
 Each needs its own `--out` folder, since a run empties its folder. The
 releases of runs `clean-5` and `clean-9` ran all four, and each gave
-`SIGNOFF PASS`.
+`SIGNOFF PASS`; run `clean-10` ran the two partitions, which passed.
 
     make handoff
 
