@@ -76,8 +76,8 @@ set block_clock_off [expr {[info exists block_clock_port] && abs($block_clock_ga
 # margin that it repairs to, or a slew comes within 3% of its limit
 set hold_trigger [expr {($hold_margin - 2) / 1000.0}]
 set slew_trigger 0.03
-utl::info FLW 87 [format "Finishing round %d from %s: hold FF %.3f SS %.3f ns, slew within %.1f%% of its limit, %d slew and capacitance misses." \
-    $round $input_stage [slack_ns FF min] [slack_ns SS min] \
+utl::info FLW 87 [format "Finishing round %d from %s: setup SS %.3f ns, hold FF %.3f SS %.3f ns, slew within %.1f%% of its limit, %d slew and capacitance misses." \
+    $round $input_stage [slack_ns SS max] [slack_ns FF min] [slack_ns SS min] \
     [expr {100.0 * [sta::max_slew_check_slack_limit]}] $electrical]
 
 set route_repair [expr {[info exists route_repair] ? $route_repair : 1}]
@@ -90,18 +90,20 @@ if {$resuming} {
     utl::warn FLW 74 "Repair on extracted wires is off at this level, $electrical slew and capacitance misses stand."
 } elseif {$wide_leaves > 0 || [llength $branch] > 0 || $block_clock_off
           || [slack_ns FF min] < $hold_trigger || [slack_ns SS min] < $hold_trigger
+          || [slack_ns SS max] < 0
           || $electrical > 0 || [sta::max_slew_check_slack_limit] < $slew_trigger} {
     report_backend_timing 6_${round}_before_repair
     set before [placement_snapshot]
     global_route -start_incremental
     if {$block_clock_off} {
         level_rebalance_block_clocks final
-        # Hold buffers that went in while the trees stood apart can now
-        # cost setup: in run top-route-5, six on each retire input left
-        # setup at -23 ps after the last balance
-        if {[slack_ns SS max] < 0} {
-            repair_timing -setup -repair_tns 100 -max_passes 20 -skip_gate_cloning
-        }
+    }
+    # Hold buffers that went in while the trees stood apart can now cost
+    # setup: in run top-route-5, six on each retire input left setup at
+    # -23 ps after the last balance. Extraction can cost it too, against
+    # the wider setup uncertainty of a block's inputs.
+    if {[slack_ns SS max] < 0} {
+        repair_timing -setup -repair_tns 100 -max_passes 20 -skip_gate_cloning
     }
     split_wide_leaves $leaf_span
 

@@ -75,6 +75,28 @@ hierarchy -check -top $design
 # ----------------------------------------------------------------------
 yosys proc
 
+# Arrays as the RTL declares them, module by module, before synthesis can
+# merge their words (see the flip-flop names below)
+set arrays {}
+foreach entry [split [string trim [tee -q -s result.string select -list m:*]] "\n"] {
+    set entry [string trim $entry]
+    if {$entry eq ""} {
+        continue
+    }
+    set dump [tee -q -s result.string dump $entry]
+    if {![regexp {memory ([^\n\\]*) \\(\S+)} $dump -> settings name]} {
+        error "synth: no memory line in the dump of $entry"
+    }
+    set shape [dict create offset 0]
+    foreach {key value} $settings {
+        dict set shape $key $value
+    }
+    if {![dict exists $shape width]} {
+        error "synth: array $entry has no width: $settings"
+    }
+    lappend arrays [list [file dirname $entry] $name [dict get $shape width]]
+}
+
 # Register outputs are marked, so that where a wire is equal to one bit of a
 # register (start_legal_q[0] and legal_first[0], say) the flop still takes
 # the register's own name.
@@ -132,6 +154,62 @@ opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_$vt_tag H -locell TIELOx1_ASAP7_75t_$vt_tag L
 insbuf -buf BUFx2_ASAP7_75t_$vt_tag A Y
 opt_clean -purge
+
+# Synthesis merges the words of an array that is written a word at a time
+# into wide words, and names each flop after its wide word: bit 2 of word
+# 32 of live_q came out as live_q[1][2]_reg, which is another element's
+# name in the RTL, so the comparison with the RTL paired the wrong
+# registers. Such flops, and their nets, take their element's name
+# (live_q[32][2]_reg), through names of their own so that none collides.
+# This is the last step before the netlist is written, so that no later
+# pass chooses other names for the renamed nets and their aliases.
+foreach entry $arrays {
+    lassign $entry module name width
+    set pattern "^[regsub -all {[][\\$.()*+?^{}|]} $name {\\&}]\\\[(\\d+)\\\]\\\[(\\d+)\\\]_reg\$"
+    set found {}
+    set wide 0
+    foreach cell [split [string trim [tee -q -s result.string select -list "$module/t:*DFF*"]] "\n"] {
+        set cell [string range [string trim $cell] [string length $module/] end]
+        if {[regexp $pattern $cell -> word bit]} {
+            lappend found [list $word $bit]
+            set wide [expr {max($wide, $bit + 1)}]
+        }
+    }
+    if {$wide <= $width} {
+        continue
+    }
+    # Words are merged in powers of two, aligned on the element's address,
+    # and a word's top bits can be gone where synthesis found them unused
+    set factor 1
+    while {$factor * $width < $wide} {
+        set factor [expr {$factor * 2}]
+    }
+    set wires {}
+    foreach wire [split [string trim [tee -q -s result.string select -list "$module/w:*"]] "\n"] {
+        dict set wires [string range [string trim $wire] [string length $module/] end] 1
+    }
+    yosys cd $module
+    foreach step {hold final} {
+        foreach pair $found {
+            lassign $pair word bit
+            set old "$name\[$word\]\[$bit\]"
+            set new "$name\[[expr {$word * $factor + $bit / $width}]\]\[[expr {$bit % $width}]\]"
+            if {$step eq "hold"} {
+                yosys rename ${old}_reg wla_synth_rename_${old}_reg
+                if {[dict exists $wires $old]} {
+                    yosys rename $old wla_synth_rename_$old
+                }
+            } else {
+                yosys rename wla_synth_rename_${old}_reg ${new}_reg
+                if {[dict exists $wires $old]} {
+                    yosys rename wla_synth_rename_$old $new
+                }
+            }
+        }
+    }
+    yosys cd ..
+    puts "synth: $module $name: [llength $found] flops of words of $factor elements renamed after their elements"
+}
 
 # ----------------------------------------------------------------------
 # Checks and output

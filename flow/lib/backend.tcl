@@ -138,6 +138,39 @@ proc block_input_capture_uncertainty {uncertainty} {
     set_clock_uncertainty -hold $uncertainty $clock_pins
 }
 
+# Paths into a hardened block's inputs are timed for setup with a wider
+# uncertainty too. The block's timing model holds each input's setup arc
+# as one figure, taken with no slew at the pin and without the derates on
+# the paths inside the block, so the top reads those paths better than
+# flat timing of both netlists does. The block's clock pin gets this setup
+# uncertainty (ps) in place of the clock's, in the flow's sessions only,
+# after every reading of the constraints: sign-off reads the SDC alone.
+proc block_input_setup_capture_uncertainty {uncertainty} {
+    global block_clock_port
+    set clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match wla_* [$master getName]]} {
+            lappend clock_pins {*}[get_pins -quiet [$inst getName]/$block_clock_port]
+        }
+    }
+    if {[llength $clock_pins] == 0} {
+        utl::error FLW 136 "No hardened block clock pin to widen the setup margin at."
+    }
+    set_clock_uncertainty -setup $uncertainty $clock_pins
+}
+
+if {[info commands read_constraints_as_written] eq ""} {
+    rename read_constraints read_constraints_as_written
+    proc read_constraints {sdc} {
+        global block_input_setup_uncertainty
+        read_constraints_as_written $sdc
+        if {[info exists block_input_setup_uncertainty]} {
+            block_input_setup_capture_uncertainty $block_input_setup_uncertainty
+        }
+    }
+}
+
 # Slew and capacitance repair after the tree. The functional SDC holds
 # scan_en at 0, and repair_design leaves a constant net alone. A level that
 # sets repair_by_mode lifts the case for this repair, as placement does, so
