@@ -797,6 +797,20 @@ of 15 ps, the constraints' 10 ps and 5 ps more, in the flow's sessions
 only, which covers the first figure and the 2.5 ps by which the top's
 second finishing round left hold under its target in that run.
 
+The slow model takes each input's setup as one figure, with no slew at
+the pin and without the derates on the paths inside the partition, so the
+top reads the paths into a partition better than flat timing of both
+netlists does. In run ``clean-10`` flat timing read setup 47.6 to 48.3 ps
+below the top's own figure on the four ``ret_slot[1]`` inputs, whose pins
+carry 13.5 fF of the partition's wire and were driven by BUFx2 hold buffers
+at 110 ps of slew, and flat setup failed by 19.7 ps on ``u_simd2``'s; on
+``ret_slot[0]`` the gap was 33.7 ps. The top's flow therefore gives the
+partitions' clock pins a setup uncertainty of 85 ps, the constraints'
+35 ps and 50 ps more, in every session of the tree, route and finishing
+stages and of the ECO scripts, after each reading of the constraints.
+Sign-off reads the constraints as written. In that run only the
+``ret_slot`` inputs had less than 80 ps of setup at the top.
+
 Balancing the top's leaf buffers against the latest register of the
 partition's view, as in run ``top-route-4``, left the partitions' registers
 75 to 85 ps after the top's once extracted.
@@ -1344,6 +1358,16 @@ other names in the netlists. ``wave_segments_q`` and ``desc_cause_q`` are
 ``admit_add_q`` and ``admit_waves_q`` are ``u_wg_queue/admit_add`` and
 ``u_wg_queue/admit_waves``, and the partition's ``avail_run_q`` is
 ``u_vgpr_alloc/avail_run``, each with the suffix ``_reg``.
+
+An array written one element at a time (``live_q`` of ``wla_extent``,
+``chunk_prefix_q``, ``chunk_suffix_q`` and ``stage_owed_q`` of
+``wla_vgpr_alloc``) is merged by synthesis into words of several elements,
+each flop first named after its wide word: bit 0 of element 32 of
+``live_q`` came out as ``live_q[1][0]_reg``, which is the RTL name of
+element 1. As its last step, synthesis renames such flops and their nets
+after their elements (``live_q[32][0]_reg``), so that a register's name in
+the netlists is its name in the RTL. The netlists are otherwise unchanged
+by this, gate for gate and name for name.
 
 The changed endpoints have room at SS in the base revision's routed
 databases, with their extracted parasitics. ``start_legal_q`` has 221 ps of

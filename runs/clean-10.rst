@@ -238,6 +238,14 @@ pairs registers, not in the netlist. It stays open in a pending row whose
 reason starts with ``tool:``, and the comparison above stands in for it.
 The tops are not signed off.
 
+Correction, made after this run: the conclusion above is wrong. The
+synthesized netlists name the flops of ``live_q`` after two merged words
+of 32 elements each, ``live_q[0][0..191]`` and ``live_q[1][0..191]``, so
+``live_q[1][0]_reg`` to ``[1][5]_reg`` are bits of element 32, which carry
+the RTL names of element 1. The check paired them by name. The cause was
+therefore the netlist's names, and the ``tool:`` row was withdrawn; see
+record Run clean-11 for the mend in synthesis and its result.
+
 5. Open
 =======
 
