@@ -98,13 +98,6 @@ if {$resuming} {
     if {$block_clock_off} {
         level_rebalance_block_clocks final
     }
-    # Hold buffers that went in while the trees stood apart can now cost
-    # setup: in run top-route-5, six on each retire input left setup at
-    # -23 ps after the last balance. Extraction can cost it too, against
-    # the wider setup uncertainty of a block's inputs.
-    if {[slack_ns SS max] < 0} {
-        repair_timing -setup -repair_tns 100 -max_passes 20 -skip_gate_cloning
-    }
     split_wide_leaves $leaf_span
 
     # A rehung flop's nets are routed again as if it had moved, and the
@@ -120,6 +113,17 @@ if {$resuming} {
 
     repair_electrical $slew_margin
     repair_hold $hold_margin
+
+    # Hold buffers that went in while the trees stood apart can now cost
+    # setup: in run top-route-5, six on each retire input left setup at
+    # -23 ps after the last balance. Extraction can cost it too, against
+    # the wider setup uncertainty of a block's inputs. Setup is repaired
+    # last, because the nets that its trials touch are then timed on their
+    # global routes, from which repair_design could not build a routed
+    # net's tree (RSZ-0074 in a trial on run clean-10's top).
+    if {[slack_ns SS max] < 0} {
+        repair_timing -setup -repair_tns 100 -max_passes 20 -skip_gate_cloning
+    }
     detailed_placement
     check_placement -verbose
 

@@ -55,7 +55,7 @@ proc repair_hold {margin} {
         block_output_capture_uncertainty $block_output_hold_uncertainty
     }
     if {[info exists block_input_hold_uncertainty]} {
-        block_input_capture_uncertainty $block_input_hold_uncertainty
+        block_input_capture_uncertainty hold $block_input_hold_uncertainty
     }
     set keep [expr {[info exists hold_setup_margin] ? [list -setup_margin $hold_setup_margin] : {}}]
     if {[info exists repair_by_mode] && $repair_by_mode} {
@@ -119,11 +119,17 @@ proc block_output_capture_uncertainty {uncertainty} {
     }
 }
 
-# Paths into a hardened block's inputs are repaired to a wider hold margin
-# too. Their hold checks are the timing model's arcs, taken at the block's
-# clock pin, which gets this hold uncertainty (ps) in place of the clock's,
-# in the flow's session only: sign-off reads the SDC alone.
-proc block_input_capture_uncertainty {uncertainty} {
+# Paths into a hardened block's inputs are checked at the block's clock
+# pin, where the timing model's setup and hold arcs are taken. The flow
+# gives that pin its own uncertainty (ps) for each check, in place of the
+# clock's, in the flow's sessions only: sign-off reads the SDC alone.
+# - hold: paths into the inputs are repaired to a wider hold margin too.
+# - setup: the block's timing model holds each input's setup arc as one
+#   figure, taken with no slew at the pin and without the derates on the
+#   paths inside the block, so the top reads those paths better than flat
+#   timing of both netlists does. It is set after every reading of the
+#   constraints.
+proc block_input_capture_uncertainty {check uncertainty} {
     global block_clock_port
     set clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -133,31 +139,9 @@ proc block_input_capture_uncertainty {uncertainty} {
         }
     }
     if {[llength $clock_pins] == 0} {
-        utl::error FLW 94 "No hardened block clock pin to widen the hold margin at."
+        utl::error FLW 94 "No hardened block clock pin to widen the $check margin at."
     }
-    set_clock_uncertainty -hold $uncertainty $clock_pins
-}
-
-# Paths into a hardened block's inputs are timed for setup with a wider
-# uncertainty too. The block's timing model holds each input's setup arc
-# as one figure, taken with no slew at the pin and without the derates on
-# the paths inside the block, so the top reads those paths better than
-# flat timing of both netlists does. The block's clock pin gets this setup
-# uncertainty (ps) in place of the clock's, in the flow's sessions only,
-# after every reading of the constraints: sign-off reads the SDC alone.
-proc block_input_setup_capture_uncertainty {uncertainty} {
-    global block_clock_port
-    set clock_pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] && [string match wla_* [$master getName]]} {
-            lappend clock_pins {*}[get_pins -quiet [$inst getName]/$block_clock_port]
-        }
-    }
-    if {[llength $clock_pins] == 0} {
-        utl::error FLW 136 "No hardened block clock pin to widen the setup margin at."
-    }
-    set_clock_uncertainty -setup $uncertainty $clock_pins
+    set_clock_uncertainty -$check $uncertainty $clock_pins
 }
 
 if {[info commands read_constraints_as_written] eq ""} {
@@ -166,7 +150,7 @@ if {[info commands read_constraints_as_written] eq ""} {
         global block_input_setup_uncertainty
         read_constraints_as_written $sdc
         if {[info exists block_input_setup_uncertainty]} {
-            block_input_setup_capture_uncertainty $block_input_setup_uncertainty
+            block_input_capture_uncertainty setup $block_input_setup_uncertainty
         }
     }
 }

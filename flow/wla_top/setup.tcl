@@ -145,7 +145,7 @@ set block_input_hold_uncertainty 15
 
 # Paths into the partitions' inputs get 85 ps of setup uncertainty in the
 # flow, the SDC's 35 ps and 50 ps more (see
-# block_input_setup_capture_uncertainty). The partition's slow view takes
+# block_input_capture_uncertainty). The partition's slow view takes
 # each input's setup as one figure, with no slew at the pin and without
 # the derates inside the partition. In run clean-10 flat timing read
 # setup 47.6 to 48.3 ps below the top's own figure on the four
