@@ -804,12 +804,16 @@ netlists does. In run ``clean-10`` flat timing read setup 47.6 to 48.3 ps
 below the top's own figure on the four ``ret_slot[1]`` inputs, whose pins
 carry 13.5 fF of the partition's wire and were driven by BUFx2 hold buffers
 at 110 ps of slew, and flat setup failed by 19.7 ps on ``u_simd2``'s; on
-``ret_slot[0]`` the gap was 33.7 ps. The top's flow therefore gives the
-partitions' clock pins a setup uncertainty of 85 ps, the constraints'
-35 ps and 50 ps more, in every session of the tree, route and finishing
-stages and of the ECO scripts, after each reading of the constraints.
-Sign-off reads the constraints as written. In that run only the
-``ret_slot`` inputs had less than 80 ps of setup at the top.
+``ret_slot[0]`` the gap was 33.7 ps. The flow's own extraction read
+``u_simd3``'s 3.1 ps better than sign-off, 51.2 ps above flat timing. The
+top's flow therefore gives the partitions' clock pins a setup uncertainty
+of 100 ps, the constraints' 35 ps and 65 ps more, in every session of the
+tree, route and finishing stages and of the ECO scripts, after each
+reading of the constraints. The 14 ps above that gap are for the last
+clock balance, which moved the top's registers 30 ps later against the
+partitions' in the first finishing round of that run, after the route
+stage's repairs. Sign-off reads the constraints as written. In that run
+only the ``ret_slot`` inputs had less than 80 ps of setup at the top.
 
 Balancing the top's leaf buffers against the latest register of the
 partition's view, as in run ``top-route-4``, left the partitions' registers

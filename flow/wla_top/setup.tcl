@@ -143,16 +143,20 @@ set block_output_hold_uncertainty 22
 # 5 ps target (+2.5 ps at sign-off in clean-7).
 set block_input_hold_uncertainty 15
 
-# Paths into the partitions' inputs get 85 ps of setup uncertainty in the
-# flow, the SDC's 35 ps and 50 ps more (see
-# block_input_capture_uncertainty). The partition's slow view takes
-# each input's setup as one figure, with no slew at the pin and without
-# the derates inside the partition. In run clean-10 flat timing read
-# setup 47.6 to 48.3 ps below the top's own figure on the four
-# ret_slot[1] inputs, whose pins carry 13.5 fF of the partition's wire
-# and were driven by BUFx2 hold buffers at 110 ps of slew, and flat setup
-# failed by 19.7 ps on u_simd2's. The gap was 33.7 ps on ret_slot[0].
-set block_input_setup_uncertainty 85
+# Paths into the partitions' inputs get 100 ps of setup uncertainty in
+# the flow, the SDC's 35 ps and 65 ps more (see
+# block_input_capture_uncertainty). The partition's slow view takes each
+# input's setup as one figure, with no slew at the pin and without the
+# derates inside the partition. In run clean-10 flat timing read setup
+# 47.6 to 48.3 ps below the top's sign-off on the four ret_slot[1]
+# inputs, whose pins carry 13.5 fF of the partition's wire and were
+# driven by BUFx2 hold buffers at 110 ps of slew, and flat setup failed
+# by 19.7 ps on u_simd2's; the flow's own extraction read u_simd3's 3.1 ps
+# better than sign-off, 51.2 ps above flat timing. The 65 ps cover that
+# and 14 ps more, for the last clock balance, which moved the top's
+# registers 30 ps later against the partitions' in that run's first
+# finishing round, after the route stage's repairs.
+set block_input_setup_uncertainty 100
 
 # The partitions' registers and the top's are clocked at one mean latency,
 # as the port budgets of both levels assume. The top's tree is balanced
