@@ -160,9 +160,10 @@ opt_clean -purge
 # 32 of live_q came out as live_q[1][2]_reg, which is another element's
 # name in the RTL, so the comparison with the RTL paired the wrong
 # registers. Such flops, and their nets, take their element's name
-# (live_q[32][2]_reg), through names of their own so that none collides.
-# This is the last step before the netlist is written, so that no later
-# pass chooses other names for the renamed nets and their aliases.
+# (live_q[32][2]_reg). The names are found here and changed in the written
+# netlist, in place, because a rename in Yosys moves each renamed cell in
+# the netlist's order, and the placer follows that order.
+set renames {}
 foreach entry $arrays {
     lassign $entry module name width
     set pattern "^[regsub -all {[][\\$.()*+?^{}|]} $name {\\&}]\\\[(\\d+)\\\]\\\[(\\d+)\\\]_reg\$"
@@ -188,27 +189,19 @@ foreach entry $arrays {
     foreach wire [split [string trim [tee -q -s result.string select -list "$module/w:*"]] "\n"] {
         dict set wires [string range [string trim $wire] [string length $module/] end] 1
     }
-    yosys cd $module
-    foreach step {hold final} {
-        foreach pair $found {
-            lassign $pair word bit
-            set old "$name\[$word\]\[$bit\]"
-            set new "$name\[[expr {$word * $factor + $bit / $width}]\]\[[expr {$bit % $width}]\]"
-            if {$step eq "hold"} {
-                yosys rename ${old}_reg wla_synth_rename_${old}_reg
-                if {[dict exists $wires $old]} {
-                    yosys rename $old wla_synth_rename_$old
-                }
-            } else {
-                yosys rename wla_synth_rename_${old}_reg ${new}_reg
-                if {[dict exists $wires $old]} {
-                    yosys rename wla_synth_rename_$old $new
-                }
-            }
+    # Escaped names, each ended by the space that write_verilog puts after it
+    set map {}
+    foreach pair $found {
+        lassign $pair word bit
+        set old "$name\[$word\]\[$bit\]"
+        set new "$name\[[expr {$word * $factor + $bit / $width}]\]\[[expr {$bit % $width}]\]"
+        lappend map "\\${old}_reg " "\\${new}_reg "
+        if {[dict exists $wires $old]} {
+            lappend map "\\$old " "\\$new "
         }
     }
-    yosys cd ..
-    puts "synth: $module $name: [llength $found] flops of words of $factor elements renamed after their elements"
+    dict lappend renames $module {*}$map
+    puts "synth: $module $name: [llength $found] flops of words of $factor elements to be named after their elements"
 }
 
 # ----------------------------------------------------------------------
@@ -223,3 +216,32 @@ tee -o $out_dir/1_synth.stat stat -top $design {*}$stat_args
 check -assert -mapped
 
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
+
+# The renames found above, each inside its own module
+if {[dict size $renames] > 0} {
+    set channel [open $out_dir/1_synth.v]
+    set text [read $channel]
+    close $channel
+    dict for {module map} $renames {
+        set header "\nmodule \\$module "
+        set first [string first $header $text]
+        set last [string first "\nendmodule" $text $first]
+        if {$first < 0 || $last < 0} {
+            error "synth: module $module not found in $out_dir/1_synth.v"
+        }
+        set body [string range $text $first $last]
+        set renamed [string map $map $body]
+        set count 0
+        foreach {old new} $map {
+            incr count [regexp -all -- [regsub -all {[][\\$.()*+?^{}|]} $old {\\&}] $body]
+        }
+        if {$count < [llength $map] / 2} {
+            error "synth: $module: [expr {[llength $map] / 2}] names to change, but only $count places found"
+        }
+        set text [string replace $text $first $last $renamed]
+        puts "synth: $module: [expr {[llength $map] / 2}] names changed in $count places"
+    }
+    set channel [open $out_dir/1_synth.v w]
+    puts -nonewline $channel $text
+    close $channel
+}
