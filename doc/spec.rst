@@ -1368,12 +1368,15 @@ An array written one element at a time (``live_q`` of ``wla_extent``,
 ``wla_vgpr_alloc``) is merged by synthesis into words of several elements,
 each flop first named after its wide word: bit 0 of element 32 of
 ``live_q`` came out as ``live_q[1][0]_reg``, which is the RTL name of
-element 1. As its last step, synthesis renames such flops and their nets
-after their elements (``live_q[32][0]_reg``) in the written netlist, so
-that a register's name in the netlists is its name in the RTL. The
-netlists are otherwise unchanged by this, line for line: a rename inside
-Yosys moved each renamed cell in the netlist's order, which the placer
-follows, and the partition then came out 37 um2 larger.
+element 1. As its last step, synthesis renames the flops and nets of an
+array that spans more than one wide word after their elements
+(``live_q[32][0]_reg``) in the written netlist, so that no flop carries
+another register's name. In the first wide word, the bits past an
+element's width name no register of the RTL, and the arrays of
+``wla_vgpr_alloc`` lie in one word each, so they keep their names: any
+change of names moves the layout, and the partition, renamed in a trial,
+came out 37 um2 larger with the same gates. The netlists are otherwise
+unchanged by this, line for line.
 
 The changed endpoints have room at SS in the base revision's routed
 databases, with their extracted parasitics. ``start_legal_q`` has 221 ps of

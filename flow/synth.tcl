@@ -160,7 +160,7 @@ opt_clean -purge
 # 32 of live_q came out as live_q[1][2]_reg, which is another element's
 # name in the RTL, so the comparison with the RTL paired the wrong
 # registers. Such flops, and their nets, take their element's name
-# (live_q[32][2]_reg). The names are found here and changed in the written
+# (live_q[32][2]_reg) where the array spans more than one wide word. The names are found here and changed in the written
 # netlist, in place, because a rename in Yosys moves each renamed cell in
 # the netlist's order, and the placer follows that order.
 set renames {}
@@ -169,14 +169,19 @@ foreach entry $arrays {
     set pattern "^[regsub -all {[][\\$.()*+?^{}|]} $name {\\&}]\\\[(\\d+)\\\]\\\[(\\d+)\\\]_reg\$"
     set found {}
     set wide 0
+    set words 0
     foreach cell [split [string trim [tee -q -s result.string select -list "$module/t:*DFF*"]] "\n"] {
         set cell [string range [string trim $cell] [string length $module/] end]
         if {[regexp $pattern $cell -> word bit]} {
             lappend found [list $word $bit]
             set wide [expr {max($wide, $bit + 1)}]
+            set words [expr {max($words, $word + 1)}]
         }
     }
-    if {$wide <= $width} {
+    # Only a second wide word gives a flop another element's name: in the
+    # first, bits past the element's width name no register of the RTL.
+    # Any change of names moves the layout, so such arrays keep theirs.
+    if {$wide <= $width || $words < 2} {
         continue
     }
     # Words are merged in powers of two, aligned on the element's address,
