@@ -167,6 +167,13 @@ views are of the same kinds. Its partition latencies are 206.4, 159.3 and
 flat timing puts the partitions' registers from 1.2 ps before to 7.0 ps
 after the top's at SS and 13.2 to 17.8 ps after them at FF.
 
+Run ``clean-11`` (record Run clean-11: Register Names and Flat Setup)
+repeats run ``clean-10``'s partition, views included, and lays the top out
+again; it is not signed off at the top, and its ECO top was not built.
+Flat timing puts its partitions' registers from 3.8 ps before to 29.7 ps
+after the top's at SS and 5.1 to 33.4 ps after them at FF. Its base
+revision's views are in ``make handoff``; the ECO top's are not.
+
 The partition's input and output budgets are 0.50 ns on its ``lnc_``,
 ``vrf_`` and ``ret_`` ports and 0.55 ns on its ``wg_``, ``avail_`` and
 ``done_`` ports (Archway-WLA Specification, section 12.2). The top's

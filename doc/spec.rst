@@ -858,8 +858,8 @@ through the partition's timing model (section 12.2).
 
 An ECO adds at most 150 cells a level and moves under 1% of the placed cells
 of its start database, the base revision's routed database of the same
-level. The routed databases of run ``clean-10`` hold 18,117 placed cells in
-the partition and 30,890 in the top, so an ECO may move at most 181 and 308
+level. The routed databases of run ``clean-11`` hold 18,117 placed cells in
+the partition and 30,471 in the top, so an ECO may move at most 181 and 304
 cells, the goals on ``cells_moved`` of the two ECO sign-off configurations.
 New flops join existing clock leaves and scan chains. Two registers give the ECOs a few named nets to
 change, as the following table lists.

@@ -303,7 +303,7 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - Run clean-9: Release 1.1
    * - clean-10
      - both
-     - ``make signoff SIGNOFF_FLAGS=--record`` of 7bb8443 (the two RTL mends) from a clean clone, 3 h 43 min, status 2; ``SIGNOFF PASS`` at both partitions, whose release runs pass against the recorded rows; both tops fail only ``rtl`` on seven ``wla_extent`` registers that the check pairs wrongly (pending, ``tool:``); flat timing fails setup at SS by 19.7 ps on ``simd2_ret_slot[1]`` (pending)
+     - ``make signoff SIGNOFF_FLAGS=--record`` of 7bb8443 (the two RTL mends) from a clean clone, 3 h 43 min, status 2; ``SIGNOFF PASS`` at both partitions, whose release runs pass against the recorded rows; both tops fail only ``rtl`` on seven ``wla_extent`` registers, whose netlist names were other registers' RTL names (found in run clean-11); flat timing fails setup at SS by 19.7 ps on ``simd2_ret_slot[1]`` (pending)
      - +0.087, +0.028
      - 0
      - +0.005, +0.005
@@ -311,3 +311,13 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 2,340, 3,729
      - Run clean-10: Mended RTL Laid Out
+   * - clean-11
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` of 2f11443 (flop names of merged arrays, 65 ps more setup uncertainty into the partitions in the top's flow) from a clean clone, 2 h 57 min, status 2; ``SIGNOFF PASS`` at both partitions, which repeat clean-10; the top passes ``rtl`` and flat setup but fails hold at FF (-18.8 ps), slew on two leaf buffers and port skew (66.2 ps); flat hold fails by 9.6 ps; the ECO top's script stops on a clock net with a non-default rule
+     - +0.087, +0.052
+     - 0
+     - +0.005, -0.019
+     - 0
+     - 0
+     - 2,340, 3,695
+     - Run clean-11: Register Names and Flat Setup

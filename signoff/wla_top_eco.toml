@@ -181,4 +181,4 @@ max    = 150
 
 [[goal]]
 figure = "cells_moved"
-max    = 308
+max    = 304
