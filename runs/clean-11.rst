@@ -39,8 +39,8 @@ its last step (Archway-WLA Specification, section 13). That is ``live_q``
 alone: 384 flops, of which 378 change name. The top's synthesized netlist
 is run ``clean-10``'s line for line apart from those names, and the
 partition's is run ``clean-10``'s byte for byte. Before the run, ``rtl``
-alone on the renamed synthesized top, written to a database without
-placement, passed 6 of 6 (2 of 11,931 compare points,
+alone on a synthesized top renamed inside Yosys (the same lines in another
+order), written to a database without placement, passed 6 of 6 (2 of 11,931 compare points,
 ``u_csr.cross_address_q[2]`` and ``[3]``, rest on 20,000 random cycles).
 
 1.2 Setup margin into the partitions
@@ -111,7 +111,7 @@ Configuration       ``make signoff`` (``--record``)
                     its sign-off did not run
 =================== ============================================================
 
-``rtl`` now passes at both tops (7 of 7 items). The top's failures::
+``rtl`` now passes at the top (7 of 7 items). The top's failures::
 
     fail hold/func/FF: -0.018816 ns (at least 0), simd1_ret_slot[1] to u_simd1/ret_slot[1]; 16 of 6133 endpoints miss, by 0.0411 ns in all
     fail hold/func/TT: -0.005889 ns (at least 0), simd1_ret_slot[1] to u_simd1/ret_slot[1]; 1 of 6133 endpoints miss
