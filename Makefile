@@ -29,7 +29,7 @@ SIMD        := build/wla_simd
 TOP         := build/wla_top
 SIMD_VIEWS  := $(SIMD)/views/wla_simd.lef $(SIMD)/views/wla_simd_slow.lib \
                $(SIMD)/views/wla_simd_typical.lib $(SIMD)/views/wla_simd_fast.lib \
-               $(SIMD)/views/wla_simd_slow_latency.txt
+               $(SIMD)/views/wla_simd_slow_latency.txt $(SIMD)/views/wla_simd_fast_latency.txt
 
 RTL         := $(wildcard rtl/*/*.sv)
 FLOW_LIB    := $(wildcard flow/lib/*.tcl)

@@ -759,16 +759,30 @@ on the retire inputs. The gap is therefore measured at each point below,
 with the same counting, and closed each time by as many delay stages as it takes,
 taken from the mean delay of the stages already in the chain:
 
-=========================== =============================== ==============
+=========================== =============================== =================
 Where                       Wires                           Closed to
-=========================== =============================== ==============
-Level clock script          estimate, unlegalized           8 ps
-Tree stage, before repair   estimate, legalized             8 ps
-Each finishing round        extraction of the routed level  8 ps
-=========================== =============================== ==============
+=========================== =============================== =================
+Level clock script          estimate, unlegalized           8 ps at SS
+Tree stage, before repair   estimate, legalized             8 ps at SS
+Each finishing round        extraction of the routed level  8 ps at SS and FF
+=========================== =============================== =================
+
+The partitions' tree runs on long wires from one repeater to the next,
+whose delay changes less from SS to FF than that of the top's chain of
+delay stages and buffers. A balance at SS alone therefore leaves the
+partitions' registers later than the top's at FF, which costs hold on
+every path into a partition. In run ``clean-11`` the second finishing
+round added a stage ahead of the partitions for a gap of -12 ps at SS,
+and left them 9.6 ps after the top's registers at SS and 18.0 ps after
+them at FF; ``u_simd1``, whose pin came 17 ps after the mean of the four
+pins, was then 32.5 ps late at FF, and hold into it failed. The balance
+of each finishing round, on extracted wires, therefore takes the gap at
+SS and at FF and adds the count of stages, ahead of either tree, for
+which the larger of the two gaps is smallest, no stage where none makes
+it smaller. The balances before routing take the gap at SS alone. The figures of each build are in its run record.
 
 Where the last balance leaves setup failing at SS, the finishing stage
-repairs setup before hold. The figures of each build are in its run record.
+repairs setup after hold.
 
 The top reads each partition as its timing model, and the model of the fast
 corner read hold more optimistically than the partition's netlist: in run
@@ -819,10 +833,38 @@ Balancing the top's leaf buffers against the latest register of the
 partition's view, as in run ``top-route-4``, left the partitions' registers
 75 to 85 ps after the top's once extracted.
 
+Hold into a partition's input is repaired at the top, against the fast
+model's hold arc and the partitions' clock at FF. The top's hold repair
+(``repair_timing -hold``) left some of those paths alone: in run
+``clean-11`` it put no buffer on the path from the port
+``simd1_ret_slot[1]`` through its input buffer to ``u_simd1``'s pin,
+which kept -24.1 ps of hold at FF in the flow and 88.5 ps of setup at SS
+under the 100 ps uncertainty above. After that repair, each finishing
+round therefore mends every partition input pin that is still under the
+hold target with BUFx2 buffers, one at a time and at most four, while
+setup at the pin keeps 10 ps under the 100 ps uncertainty. A pin that an
+input buffer drives alone from its port gets the first buffer ahead of
+the input buffer, where it loads one buffer pin and the input buffer
+keeps driving the partition's pin; any other pin gets its buffers beside
+the driver of its net. A buffer that would leave setup under its margin
+is taken out again. Both modes are mended, each with ``scan_en`` held.
+
 A leaf of the top's tree whose registers and buffer spread over more than
 60 um is mended, since such leaves broke the 60 ps clock-pin slew limit at
 TT. Its buffer moves to the middle of its registers where they lie close
 together, and otherwise the leaf is split at the widest gap between them.
+
+A flop that the tree builder clocked from a branch net, more than 20 um
+from the branch's buffer, gets a copy of the nearest leaf buffer of its
+own, beside it, in the finishing rounds. Where that leaf buffer lies more
+than 60 um from the flop, the copy is fed by a buffer beside the leaf
+buffer and repeaters at most 60 um apart, so that the branch net takes
+one more pin and no long wire. In run ``clean-11`` four spare flops of
+the top were hung 111 to 141 um from their leaf buffers on the branch
+nets themselves: the copies' inputs slewed at up to 381.8 ps against
+320 ps, and a wire buffer that repair then put on one of those nets
+clocked ``u_lds_alloc/free_map_q[253]_reg`` 66.2 ps after the mean of the
+port registers, against the 55.6 ps that port skew allows.
 
 12.3 Hold repair targets
 ------------------------
@@ -851,7 +893,9 @@ routing when hold is more than 2 ps under the target or a slew lies
 within 3% of its limit. At the top, paths from a partition output keep
 22 ps of hold uncertainty in the flow and paths into a partition input
 15 ps, against the constraints' 10 ps, since the top reads those paths
-through the partition's timing model (section 12.2).
+through the partition's timing model, and partition inputs that the
+repair leaves under the target are mended by buffers of their own
+(section 12.2).
 
 13. ECO Provisions
 ==================

@@ -227,8 +227,10 @@ def hold(arguments):
 
 
 def wiring(arguments):
-    """The routing session's wiring of every listed net as a Tcl list of
-    paths, for the encoder of flow/eco_finish.tcl: a layer, then points
+    """The routing session's wiring of every listed net, for the encoder of
+    flow/eco_finish.tcl: its name, its non-default rule or an empty word,
+    and a Tcl list of paths, each a layer, the word taper where the path
+    takes the layer's default width on a net with a rule, then points
     {x y} or {x y EXTENSION}, tech vias {via NAME} and patches
     {rect DX1 DY1 DX2 DY2}"""
     names = set(arguments.nets.read_text().split())
@@ -240,8 +242,8 @@ def wiring(arguments):
         head, _, routed = statement.partition("+ ROUTED")
         if not routed:
             raise RuntimeError(f"the routing session left {name} unrouted")
-        if "NONDEFAULTRULE" in head:
-            raise RuntimeError(f"{name} has a non-default rule, which the splice does not carry")
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
+        rule = rule.group(1) if rule else ""
         paths = []
         for path in re.split(r"\bNEW\b", routed.rstrip(" ;")):
             tokens = path.split(None, 1)
@@ -249,7 +251,11 @@ def wiring(arguments):
             point = None
             for match in TOKEN.finditer(tokens[1] if len(tokens) > 1 else ""):
                 x, y, extension, dx1, dy1, dx2, dy2, word = match.groups()
-                if x is not None:
+                if word == "TAPER":
+                    if len(items) > 1:
+                        raise RuntimeError(f"TAPER inside a path of {name}")
+                    items.append("taper")
+                elif x is not None:
                     point = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
                     extension = "" if extension is None else f" {extension}"
                     items.append(f"{{{point[0]} {point[1]}{extension}}}")
@@ -258,7 +264,7 @@ def wiring(arguments):
                 else:
                     items.append(f"{{via {word}}}")
             paths.append("{" + " ".join(items) + "}")
-        lines.append(f"    {{{name}}} {{" + " ".join(paths) + "}")
+        lines.append(f"    {{{name}}} {{{rule}}} {{" + " ".join(paths) + "}")
         names.discard(name)
     if names:
         raise RuntimeError(f"{len(names)} listed nets are not in {arguments.routed}: {sorted(names)[:5]}")

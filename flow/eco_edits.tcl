@@ -565,18 +565,46 @@ proc eco_apply_wiring {wiring} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set encoder [odb::dbWireEncoder]
-    foreach {name paths} $wiring {
+    foreach {name rule_name paths} $wiring {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             utl::error FLW 107 "Routed net $name is not in the database."
+        }
+        # A net with a non-default rule keeps it, and its paths take the
+        # rule's width on their layer, but where the router tapered them
+        # to the default width at a pin
+        set rule NULL
+        if {$rule_name ne ""} {
+            set rule [$block findNonDefaultRule $rule_name]
+            if {$rule eq "NULL"} {
+                set rule [$tech findNonDefaultRule $rule_name]
+            }
+            if {$rule eq "NULL"} {
+                utl::error FLW 134 "Routed net $name has the non-default rule $rule_name, which is not in the database."
+            }
+            if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne $rule_name} {
+                utl::error FLW 135 "Routed net $name has the rule $rule_name in the routing session and another in the database."
+            }
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         $encoder begin [odb::dbWire_create $net]
         foreach path $paths {
-            $encoder newPath [$tech findLayer [lindex $path 0]] ROUTED
-            foreach item [lrange $path 1 end] {
+            set layer [$tech findLayer [lindex $path 0]]
+            set items [lrange $path 1 end]
+            set layer_rule NULL
+            if {[lindex $items 0] eq "taper"} {
+                set items [lrange $items 1 end]
+            } elseif {$rule ne "NULL"} {
+                set layer_rule [$rule getLayerRule $layer]
+            }
+            if {$layer_rule ne "NULL"} {
+                $encoder newPath $layer ROUTED $layer_rule
+            } else {
+                $encoder newPath $layer ROUTED
+            }
+            foreach item $items {
                 switch -- [lindex $item 0] {
                     via {
                         $encoder addTechVia [$tech findVia [lindex $item 1]]

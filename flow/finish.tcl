@@ -67,6 +67,9 @@ set wide_leaves [llength [wide_register_leaves $leaf_span]]
 # leaf buffer of their own in the same round
 set branch_distance 20
 set branch [branch_flops $branch_distance]
+# A copy farther than this (um) from its leaf buffer is fed by repeaters
+# (see attach_macro_clocks), as a leaf spans no more (leaf_span)
+set branch_reach 60
 # A level with hardened blocks balances its tree against theirs a last
 # time, on extracted wires
 set block_clock_gap [expr {[info exists block_clock_port] ? [level_block_clock_gap] : 0}]
@@ -96,13 +99,13 @@ if {$resuming} {
     set before [placement_snapshot]
     global_route -start_incremental
     if {$block_clock_off} {
-        level_rebalance_block_clocks final
+        level_rebalance_block_clocks final 1
     }
     split_wide_leaves $leaf_span
 
     # A rehung flop's nets are routed again as if it had moved, and the
     # branch net it left loses its wires, which still reach its pin
-    rehang_branch_flops $branch
+    rehang_branch_flops $branch $branch_reach
     foreach entry $branch {
         lassign $entry inst net
         dict unset before [$inst getName]
@@ -113,6 +116,9 @@ if {$resuming} {
 
     repair_electrical $slew_margin
     repair_hold $hold_margin
+    if {[info exists block_input_hold_master]} {
+        mend_block_input_hold $hold_margin $block_input_hold_setup_margin $block_input_hold_master 4
+    }
 
     # Hold buffers that went in while the trees stood apart can now cost
     # setup: in run top-route-5, six on each retire input left setup at

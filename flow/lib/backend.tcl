@@ -70,6 +70,127 @@ proc repair_hold {margin} {
     }
 }
 
+# Hold into a hardened block's inputs, mended where repair_timing -hold
+# left it. In run clean-11 the repair reported RSZ-0064 and put nothing
+# on the path from the port simd1_ret_slot[1] through its input buffer
+# to u_simd1's pin, which kept -24.1 ps of hold at FF in the flow and
+# 88.5 ps of setup at SS under the 100 ps uncertainty of the block's
+# inputs. Each input pin that misses margin ps gets buffers of master one
+# at a time, at most max_stages, while setup at the pin keeps
+# setup_margin ps. A pin driven by a buffer that a port alone drives and
+# that drives the pin alone gets its buffer ahead of that one, on the
+# port's side, where the load is one buffer pin: the input buffer keeps
+# driving the block's pin. Any other pin gets it beside the net's driver.
+# A buffer that leaves setup under its margin is taken out again. Both
+# modes are mended with a level that repairs by mode. Returns the count
+# of buffers added.
+proc block_input_pins {} {
+    global block_clock_port
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match wla_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [[$iterm getMTerm] getName] ne $block_clock_port} {
+                lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $pins
+}
+
+proc pin_slack {pin side} {
+    set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+    if {$path eq ""} {
+        return 1e9
+    }
+    return [get_property $path slack]
+}
+
+proc mend_block_input_hold {margin setup_margin master max_stages} {
+    global repair_by_mode
+    set block [ord::get_db_block]
+    set pins [block_input_pins]
+    set modes [expr {[info exists repair_by_mode] && $repair_by_mode ? {1 0} : {free}}]
+    set added 0
+    set left {}
+    foreach mode $modes {
+        if {$mode eq "free"} {
+            unset_case_analysis [get_ports scan_en]
+        } else {
+            set_case_analysis $mode [get_ports scan_en]
+        }
+        set misses {}
+        foreach path [find_timing_paths -path_delay min -to $pins -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
+            lappend misses [get_full_name [get_property $path endpoint]]
+        }
+        foreach name [lsort -unique $misses] {
+            set pin [sta::find_pin $name]
+            for {set stage 0} {$stage < $max_stages} {incr stage} {
+                set hold [pin_slack $pin min]
+                set setup [pin_slack $pin max]
+                if {$hold >= $margin || $setup < $setup_margin} {
+                    break
+                }
+                set iterm [sta::sta_to_db_pin $pin]
+                set net [$iterm getNet]
+                set driver [$net getFirstOutput]
+                set target_net $net
+                set loads [list $pin]
+                if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]
+                    && [llength [$net getITerms]] == 2} {
+                    set upstream [input_net [$driver getInst]]
+                    if {$upstream ne "NULL" && [llength [$upstream getBTerms]] == 1
+                        && [llength [$upstream getITerms]] == 1} {
+                        set target_net $upstream
+                        set loads [list [sta::find_pin "[[$driver getInst] getName]/A"]]
+                    }
+                }
+                if {$driver ne "NULL"} {
+                    lassign [[$driver getInst] getLocation] x y
+                } else {
+                    lassign [$iterm getAvgXY] found x y
+                }
+                set index $added
+                while {[$block findInst block_input_hold_$index] ne "NULL"} {
+                    incr index
+                }
+                set buffer_name block_input_hold_$index
+                insert_buffer -net [sta::find_net [$target_net getName]] -load_pins $loads \
+                    -buffer_cell $master -buffer_name $buffer_name -net_name ${buffer_name}_net \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                # insert_buffer appends a number to both names
+                set load_iterm [sta::sta_to_db_pin [lindex $loads 0]]
+                set new_net [$load_iterm getNet]
+                set buffer [[$new_net getFirstOutput] getInst]
+                $buffer rename $buffer_name
+                $new_net rename ${buffer_name}_net
+                set setup_after [pin_slack $pin max]
+                if {$setup_after < $setup_margin} {
+                    remove_clock_delay_stage $buffer
+                    utl::info FLW 137 [format "%s took out again ahead of %s: setup %.1f ps under %.1f ps." \
+                        $buffer_name $name $setup_after $setup_margin]
+                    break
+                }
+                incr added
+                utl::info FLW 136 [format "%s ahead of %s, hold %.1f ps, setup %.1f ps, now %.1f and %.1f ps." \
+                    $buffer_name $name $hold $setup [pin_slack $pin min] $setup_after]
+            }
+            if {[pin_slack $pin min] < $margin} {
+                dict set left $name [pin_slack $pin min]
+            }
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    if {[dict size $left]} {
+        utl::warn FLW 138 "[dict size $left] block input pins still under the hold margin: [lrange $left 0 9]"
+    }
+    return $added
+}
+
 # Registers that capture from a hardened block's outputs are repaired to
 # a wider hold margin. The top reads each block as its timing model, and
 # in run clean-3 the fast model gave 10.0 ps of hold from
@@ -277,8 +398,14 @@ proc nearest_register_leaf {root_net x y} {
 # pin loads no register leaf. With a lead of 0 the copy shares the leaf's
 # input net and the macro is clocked with the registers. Each stage of
 # lead moves the copy one buffer nearer the root, and clocks the macro
-# that much earlier.
-proc attach_macro_clocks {detached {lead 0} {prefix sram_clock}} {
+# that much earlier. With a reach (um), a copy farther than that from its
+# leaf buffer is fed by a buffer beside the leaf buffer and repeaters no
+# more than the reach apart, so that the branch net takes one pin and no
+# long wire. In run clean-11 copies for spare flops of the top hung 111 to
+# 141 um of wire on their branch nets: their own inputs slewed at 370 to
+# 382 ps, and a wire buffer that repair then put on one of those nets
+# clocked the leaves behind it up to 66 ps after the top's mean.
+proc attach_macro_clocks {detached {lead 0} {prefix sram_clock} {reach 0}} {
     set block [ord::get_db_block]
 
     set index 0
@@ -305,6 +432,14 @@ proc attach_macro_clocks {detached {lead 0} {prefix sram_clock}} {
                 utl::error FLW 65 "No buffer $lead stages above [$nearest getName]."
             }
             set branch_net [input_net [$driver getInst]]
+        }
+        if {$reach > 0 && $best_distance > [ord::microns_to_dbu $reach]} {
+            set master [[$nearest getMaster] getName]
+            lassign [$nearest getLocation] leaf_x leaf_y
+            set leaf_point [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]]
+            set branch_net [clock_buffer_at ${prefix}_feed_$index $master {*}$leaf_point $branch_net]
+            set branch_net [clock_path ${prefix}_feed_$index $master $leaf_point \
+                [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] $branch_net $reach]
         }
         set buffer [odb::dbInst_create $block [$nearest getMaster] "${prefix}_buffer_$index"]
         set clock_net [odb::dbNet_create $block "${prefix}_$index"]
@@ -484,7 +619,7 @@ proc block_mean_latency {file clock} {
 proc block_clock_gap {clock corner block_pins block_latency_ps} {
     set registers [mean_clock_arrival $clock $corner]
     set blocks [expr {[mean_pin_latency $block_pins $clock $corner] + $block_latency_ps}]
-    utl::info FLW 75 [format "Top registers at %.0f ps, block registers at %.0f ps." $registers $blocks]
+    utl::info FLW 75 [format "Top registers at %.0f ps, block registers at %.0f ps at %s." $registers $blocks $corner]
     return [expr {$blocks - $registers}]
 }
 
@@ -581,12 +716,20 @@ proc level_block_clock_gap {} {
         [block_mean_latency $block_clock_latency $block_clock_port]]
 }
 
-proc level_rebalance_block_clocks {prefix} {
+# The last balance, on extracted wires (weigh_hold 1), weighs the gap at
+# the level's hold corner too (block_clock_hold_*), where one is given.
+proc level_rebalance_block_clocks {prefix {weigh_hold 0}} {
     global block_clock_port block_clock_corner block_clock_latency block_clock_tolerance
+    global block_clock_hold_corner block_clock_hold_latency
+    set corners [list $block_clock_corner \
+        [block_mean_latency $block_clock_latency $block_clock_port]]
+    if {$weigh_hold && [info exists block_clock_hold_corner]} {
+        lappend corners $block_clock_hold_corner \
+            [block_mean_latency $block_clock_hold_latency $block_clock_port]
+    }
     return [rebalance_block_clocks $block_clock_port block_clock \
-        [block_clock_pins $block_clock_port] \
-        [block_mean_latency $block_clock_latency $block_clock_port] \
-        $block_clock_port $block_clock_corner $block_clock_tolerance $prefix]
+        [block_clock_pins $block_clock_port] $corners \
+        $block_clock_port $block_clock_tolerance $prefix]
 }
 
 # Rebalances the trees of a routed level on its extracted parasitics,
@@ -597,10 +740,23 @@ proc level_rebalance_block_clocks {prefix} {
 # loads are the blocks' tree. The blocks' tree starts at the input of its
 # first branch buffer. New stages take the chain's master. Returns the
 # stages added.
-proc rebalance_block_clocks {port block_root block_pins block_latency_ps clock corner tolerance_ps prefix} {
+#
+# corners holds {corner block_latency_ps} pairs. The gap is taken at each,
+# and the count of stages, ahead of the top's registers or of the blocks,
+# is the one that leaves the largest gap at any of them smallest. The
+# blocks' tree runs on long wires, whose delay changes less between
+# corners than that of the top's chain of delay stages: in run clean-11 a
+# stage that the second round added for a gap of -12 ps at SS left the
+# blocks' registers 9.6 ps after the top's at SS and 18.0 ps after them
+# at FF, where hold into u_simd1 then failed.
+proc rebalance_block_clocks {port block_root block_pins corners clock tolerance_ps prefix} {
     set block [ord::get_db_block]
-    set gap [block_clock_gap $clock $corner $block_pins $block_latency_ps]
-    if {abs($gap) <= $tolerance_ps} {
+    set gaps {}
+    foreach {corner block_latency_ps} $corners {
+        dict set gaps $corner [block_clock_gap $clock $corner $block_pins $block_latency_ps]
+    }
+    set worst [tcl::mathfunc::max {*}[lmap gap [dict values $gaps] {expr {abs($gap)}}]]
+    if {$worst <= $tolerance_ps} {
         return {}
     }
 
@@ -629,28 +785,60 @@ proc rebalance_block_clocks {port block_root block_pins block_latency_ps clock c
     }
     set top_net $net
 
-    # Mean delay of one stage of the chain
-    set stage_delay 0.0
-    set delays 0
-    foreach inst $chain {
-        set input [clock_pin_latency [$inst getName]/A $clock $corner]
-        set output [clock_pin_latency [$inst getName]/Y $clock $corner]
-        set stage_delay [expr {$stage_delay + $output - $input}]
-        incr delays
-    }
-    if {$delays == 0} {
+    # Mean delay of one stage of the chain, at each corner
+    if {![llength $chain]} {
         utl::error FLW 81 "No top delay stage to measure a stage's delay on."
     }
-    set stage_delay [expr {$stage_delay / $delays}]
+    set stage_delays {}
+    dict for {corner gap} $gaps {
+        set total 0.0
+        foreach inst $chain {
+            set input [clock_pin_latency [$inst getName]/A $clock $corner]
+            set output [clock_pin_latency [$inst getName]/Y $clock $corner]
+            set total [expr {$total + $output - $input}]
+        }
+        dict set stage_delays $corner [expr {$total / [llength $chain]}]
+    }
+
+    # Stages ahead of the top's registers close a positive gap, and stages
+    # ahead of the blocks a negative one. With one corner the count is the
+    # gap over a stage's delay, rounded. With more, the fewest stages win
+    # a tie.
     set master [[[lindex $chain 0] getMaster] getName]
-    set count [expr {int(round(abs($gap) / $stage_delay))}]
-    utl::info FLW 82 [format "Trees %.0f ps apart, %d stages of %.1f ps ahead of the %s." \
-        $gap $count $stage_delay [expr {$gap > 0 ? "top's registers" : "blocks"}]]
+    set first_corner [lindex [dict keys $gaps] 0]
+    set first_gap [dict get $gaps $first_corner]
+    set first_delay [dict get $stage_delays $first_corner]
+    if {[dict size $gaps] == 1} {
+        set best_shift [expr {($first_gap > 0 ? 1 : -1) * int(round(abs($first_gap) / $first_delay))}]
+        set best_worst [expr {abs($first_gap - $best_shift * $first_delay)}]
+    } else {
+        set reach [expr {int(ceil($worst / $first_delay)) + 1}]
+        set best_shift 0
+        set best_worst $worst
+        for {set shift [expr {-$reach}]} {$shift <= $reach} {incr shift} {
+            set left 0.0
+            dict for {corner gap} $gaps {
+                set left [expr {max($left, abs($gap - $shift * [dict get $stage_delays $corner]))}]
+            }
+            if {$left < $best_worst - 0.05
+                || ($left < $best_worst + 0.05 && abs($shift) < abs($best_shift))} {
+                set best_shift $shift
+                set best_worst $left
+            }
+        }
+    }
+    set count [expr {abs($best_shift)}]
+    set report {}
+    dict for {corner gap} $gaps {
+        lappend report [format "%.0f ps at %s, stage %.1f ps" $gap $corner [dict get $stage_delays $corner]]
+    }
+    utl::info FLW 82 [format "Trees apart by %s: %d stages ahead of the %s leave at most %.0f ps." \
+        [join $report "; "] $count [expr {$best_shift > 0 ? "top's registers" : "blocks"}] $best_worst]
 
     set added {}
     set block_net [input_net [$block findInst $block_root]]
     for {set index 0} {$index < $count} {incr index} {
-        if {$gap > 0} {
+        if {$best_shift > 0} {
             set stage [clock_delay_stage top_clock_delay_${prefix}_$index $master $top_net $keep]
             set top_net [[$stage findITerm Y] getNet]
             set keep {}
@@ -945,7 +1133,7 @@ proc branch_flops {distance_um} {
 
 # Hangs each of those flops on a copy of the nearest register leaf buffer
 # below the same clock port or gate, placed beside it, as the SRAMs are
-proc rehang_branch_flops {flops} {
+proc rehang_branch_flops {flops {reach 0}} {
     set detached {}
     foreach entry $flops {
         lassign $entry inst net
@@ -960,7 +1148,7 @@ proc rehang_branch_flops {flops} {
         [$inst findITerm CLK] disconnect
         lappend detached [list $inst CLK $root]
     }
-    attach_macro_clocks $detached 0 branch_flop_clock
+    attach_macro_clocks $detached 0 branch_flop_clock $reach
 }
 
 # Mends every register leaf that spreads over more than span um with its

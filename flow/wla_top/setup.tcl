@@ -143,6 +143,13 @@ set block_output_hold_uncertainty 22
 # 5 ps target (+2.5 ps at sign-off in clean-7).
 set block_input_hold_uncertainty 15
 
+# Hold into the partitions' inputs that the finishing rounds' repair
+# leaves under its margin is mended with these buffers, while setup at
+# the pin keeps this margin (ps) under the wider setup uncertainty below
+# (see mend_block_input_hold)
+set block_input_hold_master       BUFx2_ASAP7_75t_R
+set block_input_hold_setup_margin 10
+
 # Paths into the partitions' inputs get 100 ps of setup uncertainty in
 # the flow, the SDC's 35 ps and 65 ps more (see
 # block_input_capture_uncertainty). The partition's slow view takes each
@@ -171,6 +178,11 @@ set block_clock_port      core_clk
 set block_clock_corner    SS
 set block_clock_latency   $partition_views/wla_simd_slow_latency.txt
 set block_clock_tolerance 8
+
+# The last balance, on extracted wires, weighs the gap at FF as well and
+# leaves the smaller of the two largest (see rebalance_block_clocks)
+set block_clock_hold_corner  FF
+set block_clock_hold_latency $partition_views/wla_simd_fast_latency.txt
 
 # ----------------------------------------------------------------------
 # Finishing
