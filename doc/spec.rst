@@ -764,7 +764,7 @@ Where                       Wires                           Closed to
 =========================== =============================== =================
 Level clock script          estimate, unlegalized           8 ps at SS
 Tree stage, before repair   estimate, legalized             8 ps at SS
-Each finishing round        extraction of the routed level  8 ps at SS and FF
+Each finishing round        extraction of the routed level  8 ps at SS, FF too
 =========================== =============================== =================
 
 The partitions' tree runs on long wires from one repeater to the next,
@@ -775,11 +775,12 @@ every path into a partition. In run ``clean-11`` the second finishing
 round added a stage ahead of the partitions for a gap of -12 ps at SS,
 and left them 9.6 ps after the top's registers at SS and 18.0 ps after
 them at FF; ``u_simd1``, whose pin came 17 ps after the mean of the four
-pins, was then 32.5 ps late at FF, and hold into it failed. The balance
-of each finishing round, on extracted wires, therefore takes the gap at
-SS and at FF and adds the count of stages, ahead of either tree, for
-which the larger of the two gaps is smallest, no stage where none makes
-it smaller. The balances before routing take the gap at SS alone. The figures of each build are in its run record.
+pins, was then 32.5 ps late at FF, and hold into it failed. A finishing
+round, on extracted wires, balances where the gap at SS is over 8 ps; it
+then takes the gap at SS and at FF and adds the count of stages, ahead of
+either tree, for which the larger of the two gaps is smallest, no stage
+where none makes it smaller. The balances before routing take the gap at
+SS alone. The figures of each build are in its run record.
 
 Where the last balance leaves setup failing at SS, the finishing stage
 repairs setup after hold.

@@ -103,6 +103,19 @@ unset_case_analysis [get_ports scan_en]
 eco_hold_buffers $scan_pins $hold_margin $eco_hold_buffer
 set_case_analysis 0 [get_ports scan_en]
 
+# A level that names a drive buffer mends slew on the changed nets, judged
+# on placement estimates, which the routed parasitics of the start
+# database do not cover. At the top, the spare gates of the fence
+# synchronizers' paths stand up to 40 um from their planned sites, and on
+# run clean-11's flow a spare NAND2x1 drove 24.5 fF into
+# u_csr/g_fence_sync[0].u_fence_sync/meta_q_reg/D: 409 ps of slew at SS at
+# sign-off, against 320 ps, where its estimate read 358 ps.
+set drive_buffers {}
+if {[info exists eco_drive_buffer]} {
+    set drive_buffers [eco_drive_buffers [concat [eco_added $snapshot] $spares] \
+        $eco_slew_limit $slew_margin $eco_drive_buffer]
+}
+
 set added [eco_added $snapshot]
 eco_legalize $added
 
@@ -133,13 +146,14 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr moved
     }
 }
-set hold_buffers [expr {[llength $added] - [llength $gates] - [llength $flops]}]
+set hold_buffers [expr {[llength $added] - [llength $gates] - [llength $flops] - [llength $drive_buffers]}]
 set channel [open $build_dir/reports/eco_figures.rpt w]
 puts $channel [format "%-28s %s" "Placed cells at start" $placed_before]
 puts $channel [format "%-28s %s" "Cells added" [llength $added]]
 puts $channel [format "%-28s %s" "  Gates" [llength $gates]]
 puts $channel [format "%-28s %s" "  Flops" [llength $flops]]
 puts $channel [format "%-28s %s" "  Hold buffers" $hold_buffers]
+puts $channel [format "%-28s %s" "  Drive buffers" [llength $drive_buffers]]
 puts $channel [format "%-28s %s" "Spare gates used" [llength $spares]]
 puts $channel [format "%-28s %s" "Dead gates removed" [llength $swept]]
 puts $channel [format "%-28s %s" "Start cells moved" $moved]
@@ -151,9 +165,9 @@ foreach inst $spares {
     puts $channel [format "%-28s %s" "Spare used" [$inst getName]]
 }
 close $channel
-utl::info FLW 123 [format "%d cells added (%d gates, %d flops, %d hold buffers), %d spares used,\
+utl::info FLW 123 [format "%d cells added (%d gates, %d flops, %d hold buffers, %d drive buffers), %d spares used,\
     %d removed, %d start cells moved, %d nets to route." [llength $added] [llength $gates] \
-    [llength $flops] $hold_buffers [llength $spares] [llength $swept] $moved [llength $rerouted]]
+    [llength $flops] $hold_buffers [llength $drive_buffers] [llength $spares] [llength $swept] $moved [llength $rerouted]]
 
 # ----------------------------------------------------------------------
 # Routing session

@@ -537,6 +537,62 @@ proc eco_hold_buffers {iterms margin master} {
 }
 
 # ----------------------------------------------------------------------
+# Slew on the changed nets
+# ----------------------------------------------------------------------
+# Output nets of the given instances whose slew at a load comes within
+# margin percent of the limit (ps) on placement estimates get a buffer of
+# master beside their driver, which then drives every load. Spare gates
+# are x1 cells and can stand far from the loads that their function
+# serves. Returns the new buffers.
+proc eco_drive_buffers {insts limit margin master} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+    set added {}
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] [list $inst [$iterm getNet]]
+            }
+        }
+    }
+    dict for {name entry} $nets {
+        lassign $entry driver net
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lappend loads $pin
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $threshold || ![llength $loads]} {
+            continue
+        }
+        set index [llength $added]
+        while {[$block findInst eco_drive_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer_name eco_drive_$index
+        lassign [$driver getLocation] x y
+        insert_buffer -net [sta::find_net $name] -load_pins $loads \
+            -buffer_cell $master -buffer_name $buffer_name -net_name ${buffer_name}_net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        # insert_buffer appends a number to both names
+        set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        [[$new_net getFirstOutput] getInst] rename $buffer_name
+        $new_net rename ${buffer_name}_net
+        utl::info FLW 139 [format "%s drives the loads of %s, %d pins at up to %.1f ps of slew (%.1f ps allowed here)." \
+            $buffer_name $name [llength $loads] $worst $threshold]
+        lappend added $buffer_name
+    }
+    return $added
+}
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 # Signal nets of the given instances and the given nets, wires removed so

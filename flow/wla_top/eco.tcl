@@ -66,3 +66,9 @@ set eco_spare_reach 40
 
 set eco_clock       core_clk
 set eco_hold_buffer BUFx2_ASAP7_75t_R
+
+# Changed nets whose slew comes within the level's slew margin of the
+# limit (ps) on placement estimates get a drive buffer (see
+# eco_drive_buffers)
+set eco_drive_buffer BUFx4f_ASAP7_75t_R
+set eco_slew_limit   320
