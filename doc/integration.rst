@@ -174,6 +174,14 @@ Flat timing puts its partitions' registers from 3.8 ps before to 29.7 ps
 after the top's at SS and 5.1 to 33.4 ps after them at FF. Its base
 revision's views are in ``make handoff``; the ECO top's are not.
 
+Run ``clean-13`` (record Run clean-13: Clock Feeds and Partition Inputs)
+repeats the same partition, views included, and finishes the top again.
+Flat timing puts its partitions' registers from 21.5 ps before to 12.4 ps
+after the top's at SS and from 5.8 ps before to 22.8 ps after them at FF.
+The ECO revision's offsets are the same within 0.1 ps. Both revisions'
+views are in ``make handoff``, and every level of this run is signed
+off.
+
 The partition's input and output budgets are 0.50 ns on its ``lnc_``,
 ``vrf_`` and ``ret_`` ports and 0.55 ns on its ``wg_``, ``avail_`` and
 ``done_`` ports (Archway-WLA Specification, section 12.2). The top's

@@ -903,8 +903,8 @@ repair leaves under the target are mended by buffers of their own
 
 An ECO adds at most 150 cells a level and moves under 1% of the placed cells
 of its start database, the base revision's routed database of the same
-level. The routed databases of run ``clean-11`` hold 18,117 placed cells in
-the partition and 30,471 in the top, so an ECO may move at most 181 and 304
+level. The routed databases of run ``clean-13`` hold 18,117 placed cells in
+the partition and 30,473 in the top, so an ECO may move at most 181 and 304
 cells, the goals on ``cells_moved`` of the two ECO sign-off configurations.
 New flops join existing clock leaves and scan chains. Two registers give the ECOs a few named nets to
 change, as the following table lists.
@@ -1471,6 +1471,23 @@ gates were untimed there: the link into ``desc_data[118]_reg`` got no buffer
 and missed hold by 15.3 ps at FF in both modes (record Run clean-8, section
 4). With ``scan_en`` free the script reads -16.5 ps on it and adds two
 buffers.
+
+A spare gate taken for a new gate may stand up to 40 um from the gate's
+planned site, and it is an x1 cell, so at the top it can drive a long net
+into the fence synchronizers. The flow's own timing of the ECO top reads
+those nets without wire parasitics (their escaped names do not resolve
+when its extraction is read back), so it does not see their slew. Without
+this step, the ECO top built on the top of section 12.2's finishing
+rounds signed off with four slew misses at SS: a spare ``NAND2x1`` drove 24.5 fF into
+``u_csr/g_fence_sync[0].u_fence_sync/meta_q_reg/D`` at 409 ps against 320
+ps. The top's ECO script therefore judges the output net of every new
+and reused cell on placement estimates, which read that pin at 358 ps,
+and gives each net whose slew at a load exceeds 70% of the limit (the
+margin of 30% that the top's slew repairs keep) a BUFx4f beside its driver, which
+then drives every load of the net. Between two stages of a synchronizer
+such a buffer stands in series with the gate that is there already, and
+sign-off's ``crossings`` check passes with both (run ``clean-13``). The
+partition's ECO gives no such buffers.
 
 14.3.6 ECO flow
 ~~~~~~~~~~~~~~~

@@ -321,3 +321,23 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 2,340, 3,695
      - Run clean-11: Register Names and Flat Setup
+   * - clean-12
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` of 35ee0aa from a clean clone, stopped in the top's first finishing round once a trial of its ECO top had shown four slew misses on the fence synchronizers' nets; no result stands
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Run clean-13: Clock Feeds and Partition Inputs
+   * - clean-13
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` of 6d2d027 (clock feeds of far spare flops, the last clock balance at SS and FF, the partition input hold mend, non-default rules in the ECO splice, drive buffers in the top's ECO) from a clean clone, 3 h 58 min, status 0; ``SIGNOFF PASS`` at all four configurations; every own script passes on both revisions; flat timing passes (setup +40.2 ps at SS, hold +3.7 ps at FF); no ``--release`` run
+     - +0.087, +0.052
+     - 0
+     - +0.005, +0.003
+     - 0
+     - 0
+     - 2,340, 3,697
+     - Run clean-13: Clock Feeds and Partition Inputs

@@ -37,20 +37,20 @@ wla_top,bench_id_lanes,16
 wla_top,bench_launch_latency_cycles,9
 wla_top,bench_single_wave_cycles,13.07
 wla_top,bench_wave_cycles,6
-wla_top,cell_area_um2,3694.88
+wla_top,cell_area_um2,3696.58
 wla_top,core_area_um2,122328
 wla_top,die_area_um2,124285
 wla_top,excepted_endpoints,1308
 wla_top,exceptions,8
-wla_top,hold_slack_ns,-0.018816
+wla_top,hold_slack_ns,0.003399
 wla_top,max_delays_ns,5.111
 wla_top,period_ns,1.111
-wla_top,power_mw,187.534
-wla_top,setup_slack_ns,0.051664
+wla_top,power_mw,187.572
+wla_top,setup_slack_ns,0.052432
 wla_top,synth_cells,23108
 wla_top,timed_endpoints,18408
 wla_top,wave_issue_lane_cycles,96
-wla_top,wire_length_um,303131
+wla_top,wire_length_um,303397
 wla_top_eco,bench_id_lanes,16
 wla_top_eco,bench_launch_latency_cycles,9
 wla_top_eco,bench_single_wave_cycles,12.92
