@@ -43,7 +43,8 @@ rising edges after the reset input is released. The top passes the core reset
 to each partition through one register stage, and the partitions register it
 once more, so the partitions enter reset at the third ``core_clk`` edge after
 ``core_rst_n`` falls and leave it four edges after ``core_rst_n`` is released.
-Until a partition enters reset it works on normally.
+A partition's ``core_rst_n`` must be low for at least two ``core_clk`` edges;
+the top's always is. Until a partition enters reset it works on normally.
 
 ======================== ======================================================
 Event                    Effect

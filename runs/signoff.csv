@@ -55,17 +55,17 @@ wla_top_eco,bench_id_lanes,16
 wla_top_eco,bench_launch_latency_cycles,9
 wla_top_eco,bench_single_wave_cycles,12.92
 wla_top_eco,bench_wave_cycles,6
-wla_top_eco,cell_area_um2,3738.59
+wla_top_eco,cell_area_um2,3706.57
 wla_top_eco,core_area_um2,122328
 wla_top_eco,die_area_um2,124285
 wla_top_eco,excepted_endpoints,1328
 wla_top_eco,exceptions,8
-wla_top_eco,hold_slack_ns,0.004867
+wla_top_eco,hold_slack_ns,0.003526
 wla_top_eco,max_delays_ns,5.111
 wla_top_eco,period_ns,1.111
-wla_top_eco,power_mw,181.714
-wla_top_eco,setup_slack_ns,0.028
+wla_top_eco,power_mw,181.805
+wla_top_eco,setup_slack_ns,0.04333
 wla_top_eco,synth_cells,23261
 wla_top_eco,timed_endpoints,18468
 wla_top_eco,wave_issue_lane_cycles,96
-wla_top_eco,wire_length_um,299361
+wla_top_eco,wire_length_um,308063
