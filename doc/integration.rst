@@ -53,14 +53,15 @@ the port budgets at the register nearest the mean clock arrival of the
 layout it reads. The written copy names that register as the reference
 pin of every port delay, and reads without the flow's procedures.
 
-The following table gives the run that made each revision's databases:
-run ``clean-9`` for release 1.1 and run ``clean-5`` for release 1.0.
+The following table gives the run that made each revision's databases in
+each release: run ``clean-14`` for release 1.2, run ``clean-9`` for release
+1.1 and run ``clean-5`` for release 1.0. In each, one run made both levels.
 
 =============== ============================= ==============================
-Revision        Partition                     Top level
+Revision        Release 1.2                   Release 1.1
 =============== ============================= ==============================
-Base (B)        ``clean-9`` (1.1)             ``clean-9`` (1.1)
-ECO             ``clean-9`` (1.1)             ``clean-9`` (1.1)
+Base (B)        ``clean-14``                  ``clean-9``
+ECO             ``clean-14``                  ``clean-9``
 =============== ============================= ==============================
 
 The SRAMs have typical views only. Every figure that rests on them is an
@@ -181,6 +182,12 @@ after the top's at SS and from 5.8 ps before to 22.8 ps after them at FF.
 The ECO revision's offsets are the same within 0.1 ps. Both revisions'
 views are in ``make handoff``, and every level of this run is signed
 off.
+
+Run ``clean-14`` (record Run clean-14: Release 1.2) is release 1.2. Its
+layouts of both levels and revisions, its netlists, views and flat-timing
+reports are run ``clean-13``'s, so the offsets above are release 1.2's.
+Its partition latencies are those of run ``clean-10``: 206.4, 159.3 and
+133.6 ps at SS, TT and FF (ECO revision 206.8, 159.6 and 133.9 ps).
 
 The partition's input and output budgets are 0.50 ns on its ``lnc_``,
 ``vrf_`` and ``ret_`` ports and 0.55 ns on its ``wg_``, ``avail_`` and

@@ -341,3 +341,13 @@ fill, taps and macros. A dash means the stage does not give the figure.
      - 0
      - 2,340, 3,697
      - Run clean-13: Clock Feeds and Partition Inputs
+   * - clean-14
+     - both
+     - release 1.2: ``make signoff SIGNOFF_FLAGS=--release`` of a685905 (clean-13's RTL, constraints and flow, with clean-13's rows of runs/signoff.csv) from a clean clone with an empty HOME, 3 h 54 min, status 0; ``SIGNOFF PASS`` with the release bars at all four configurations, ``record`` included; every figure, own-script line and layout the same as clean-13's
+     - +0.087, +0.052
+     - 0
+     - +0.005, +0.003
+     - 0
+     - 0
+     - 2,340, 3,697
+     - Run clean-14: Release 1.2

@@ -13,7 +13,9 @@ SRAM macros.
 
 ![Top level after routing: four partitions along the south edge, the top's logic and SRAMs in the north band](runs/wla_top_final.png)
 
-**The current build is run `clean-13` of commit 6d2d027.** Its RTL is that
+**Release 1.2 is the build of commit a685905** (run `clean-14`, record Run
+clean-14: Release 1.2), whose RTL, constraints and flow are those of run
+`clean-13` (commit 6d2d027) and whose layouts equal that run's. Its RTL is that
 of run `clean-10` (commit 7bb8443), which mended two defects of the RTL of
 releases 1.0 and 1.1 in both revisions: `avail_run` could count a release
 that the search in flight had not seen (Archway-WLA Specification, section
@@ -32,16 +34,20 @@ changed nets whose estimated slew nears the limit (Specification,
 sections 12.2 and 14.3.5; record Run clean-13: Clock Feeds and Partition
 Inputs).
 
-One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, with an
-empty `HOME` (record Run clean-13: Clock Feeds and Partition Inputs),
-gives `SIGNOFF PASS` at all four configurations: `wla_simd` (27 passed),
-`wla_top` (28), `wla_simd_eco` (28) and `wla_top_eco` (29). Every project
-script passes on both revisions, and each fails on its damaged input, as
-it must: the four-state check, the reset-domain check, the chain order,
-the scan shift through every chain, flat timing of the top with its four
-partitions at SS and FF, the targets and the ECO names. The design is
-signed off at this build; `signoff/pending` is empty. No `signoff run
---release` has been made of it, so it is not declared a release.
+One `make signoff SIGNOFF_FLAGS=--record` of 6d2d027 from a clean
+checkout, with an empty `HOME` (run `clean-13`, record Run clean-13: Clock
+Feeds and Partition Inputs), gave `SIGNOFF PASS` at all four
+configurations and wrote the rows of `runs/signoff.csv`. One `make signoff
+SIGNOFF_FLAGS=--release` of a685905, which carries those rows, from a
+clean checkout with an empty `HOME` (run `clean-14`), gives `SIGNOFF PASS`
+with the release bars at all four configurations: `wla_simd` (28 passed),
+`wla_top` (29), `wla_simd_eco` (29) and `wla_top_eco` (30), `record`
+included, with every figure of run `clean-13` but the RTL simulation's run time. Every
+project script passes on both revisions, and each fails on its damaged
+input, as it must: the four-state check, the reset-domain check, the chain
+order, the scan shift through every chain, flat timing of the top with its
+four partitions at SS and FF, the targets and the ECO names.
+`signoff/pending` is empty.
 
 **Release 1.1 is the build of commit 5337b24** (run `clean-9`, record Run
 clean-9: Release 1.1), with both RTL defects above in it. **Release 1.0**
@@ -50,8 +56,8 @@ is the build of commit f8ecfca (run `clean-5`, record Release 1.0).
 ## Targets and results
 
 The following table gives each target of the requirements against the
-figures of run `clean-13` for both revisions (runs are recorded in
-`runs/`). Paths through the SRAMs rest on their typical-only views and are
+figures of run `clean-13` for both revisions, which run `clean-14`
+(release 1.2) repeats to the last digit (runs are recorded in `runs/`). Paths through the SRAMs rest on their typical-only views and are
 estimates, as are the SRAMs' power and the drop that follows from it.
 
 | Target | Limit | Base revision | ECO revision |
@@ -232,6 +238,11 @@ clean checkout of 6d2d027 in 3 h 58 min, run `clean-11` from 2f11443 in
 clean-9: Release 1.1) ran `make signoff` for 5337b24 in 4 h 30 min, and run
 `clean-5` (record Release 1.0) for f8ecfca in 4 h 7 min.
 
+`make signoff SIGNOFF_FLAGS=--release` runs each of the four sign-offs
+with the release bars, with nothing open. Run `clean-14` (record Run
+clean-14: Release 1.2) ran it from a clean checkout of a685905 in
+3 h 54 min.
+
     signoff run --release -j 7 --out build/release/LEVEL signoff/LEVEL.toml
 
 This is the release run of one configuration (`wla_simd`, `wla_top`,
@@ -240,7 +251,8 @@ Each needs its own `--out` folder, since a run empties its folder. The
 releases of runs `clean-5` and `clean-9` ran all four, and each gave
 `SIGNOFF PASS`; run `clean-10` ran the two partitions, which passed. Run
 `clean-11` ran none, since no top passed, and none has been made of run
-`clean-13`.
+`clean-13`; run `clean-14` made its release runs as the make's own
+sign-offs.
 
     make handoff
 
